@@ -49,10 +49,6 @@ module ted_accum #(
   logic [4:0]               window_kp;
   logic [4:0]               window_ki;
   logic [LANES*17-1:0]      part_bus [8];
-  logic signed [TREE_W-1:0] tree_next [8];
-  logic signed [TREE_W-1:0] tree_sum [8];
-  logic signed [22:0]       acc [8];
-  logic [17:0]              round_part [8];
 
   // Unit clock gate
   ted_clock_gate u_gate (
@@ -102,7 +98,10 @@ module ted_accum #(
     end
   end
 
-  // Lane adder tree
+  // Lane adder tree, window accumulators and rounding
+  // One generate block for each entry, so that each entry's registers keep
+  // a name of their own through synthesis (g_entry[E].tree_sum and so on)
+  // and the netlist's registers match the RTL's by name.
   assign part_bus[0] = lane_xx_re;
   assign part_bus[1] = lane_xx_im;
   assign part_bus[2] = lane_xy_re;
@@ -112,47 +111,46 @@ module ted_accum #(
   assign part_bus[6] = lane_yy_re;
   assign part_bus[7] = lane_yy_im;
 
-  always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      tree_next[e] = '0;
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic signed [TREE_W-1:0] tree_next;
+    logic signed [TREE_W-1:0] tree_sum;
+    logic signed [22:0]       acc;
+    logic [17:0]              round_part;
+
+    always_comb begin
+      tree_next = '0;
       for (int l = 0; l < LANES; l++) begin
-        tree_next[e] = tree_next[e] + TREE_W'($signed(part_bus[e][17*l +: 17]));
+        tree_next = tree_next + TREE_W'($signed(part_bus[e][17*l +: 17]));
+      end
+    end
+
+    always_ff @(posedge clk_accum) begin
+      tree_sum <= tree_next;
+    end
+
+    // Window accumulator
+    always_ff @(posedge clk_accum) begin
+      if (tree_valid) begin
+        acc <= (tree_first ? 23'sd0 : acc) + 23'(tree_sum);
+      end
+    end
+
+    // Rounding to 18 bits
+    always_ff @(posedge clk_accum) begin
+      if (acc_done) begin
+        round_part <= 18'((24'(acc) + 24'sd16) >>> 5);
       end
     end
   end
 
-  always_ff @(posedge clk_accum) begin
-    for (int e = 0; e < 8; e++) begin
-      tree_sum[e] <= tree_next[e];
-    end
-  end
-
-  // Window accumulators
-  always_ff @(posedge clk_accum) begin
-    if (tree_valid) begin
-      for (int e = 0; e < 8; e++) begin
-        acc[e] <= (tree_first ? 23'sd0 : acc[e]) + 23'(tree_sum[e]);
-      end
-    end
-  end
-
-  // Rounding to 18 bits
-  always_ff @(posedge clk_accum) begin
-    if (acc_done) begin
-      for (int e = 0; e < 8; e++) begin
-        round_part[e] <= 18'((24'(acc[e]) + 24'sd16) >>> 5);
-      end
-    end
-  end
-
-  assign round_xx_re = round_part[0];
-  assign round_xx_im = round_part[1];
-  assign round_xy_re = round_part[2];
-  assign round_xy_im = round_part[3];
-  assign round_yx_re = round_part[4];
-  assign round_yx_im = round_part[5];
-  assign round_yy_re = round_part[6];
-  assign round_yy_im = round_part[7];
+  assign round_xx_re = g_entry[0].round_part;
+  assign round_xx_im = g_entry[1].round_part;
+  assign round_xy_re = g_entry[2].round_part;
+  assign round_xy_im = g_entry[3].round_part;
+  assign round_yx_re = g_entry[4].round_part;
+  assign round_yx_im = g_entry[5].round_part;
+  assign round_yy_re = g_entry[6].round_part;
+  assign round_yy_im = g_entry[7].round_part;
 
   assign busy = lane_valid | mul_valid | tree_valid | in_window | acc_done | round_valid;
 
