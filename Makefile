@@ -58,7 +58,7 @@ $(BUILD_DIR)/4_1_scan.inputs: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stamp,flow/scan_stitch.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/3_place.odb,SIGNOFF_MODE=$(LATE_MODE))
 
 $(BUILD_DIR)/4_2_cts.inputs: $(BUILD_DIR)/4_1_scan.odb FORCE
-	$(call stamp,flow/cts.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/4_1_scan.odb,SIGNOFF_MODE=$(LATE_MODE))
+	$(call stamp,flow/cts.tcl flow/clock_procs.tcl flow/useful_skew.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/4_1_scan.odb,SIGNOFF_MODE=$(LATE_MODE))
 
 $(BUILD_DIR)/5_1_global_route.inputs: $(BUILD_DIR)/4_2_cts.odb FORCE
 	$(call stamp,flow/global_route.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/4_2_cts.odb,SIGNOFF_MODE=$(LATE_MODE))

@@ -30,9 +30,18 @@ set_thread_count 8
 # that leaves them free would put them under the crossing bounds (941 ps
 # after a 4.5 ns APB input delay). Both are held constant in every
 # sign-off mode, so their paths are cut in the flow alone.
+#
+# Run 10 missed hold by up to 15.6 ps at FF on SRAM write data once
+# routed, where the flow had repaired it against a margin of a few ps. The
+# SRAM's view is typical only and its clock pin sits at the end of a long
+# buffered wire, so the flow's mode asks 20 ps more of hold at the SRAM
+# clock pins than the sign-off modes do.
 proc read_flow_sdc {} {
   read_sdc constraints/ted.sdc
   if {$::env(SIGNOFF_MODE) eq "flow"} {
     set_false_path -from [get_ports {scan_en scan_mode}]
+    set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x256"] \
+      -filter "name == clk"]
+    set_clock_uncertainty -hold 28 $sram_clocks
   }
 }

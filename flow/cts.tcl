@@ -5,6 +5,7 @@
 set build $::env(BUILD_DIR)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/corners.tcl
+source flow/clock_procs.tcl
 read_db $build/4_1_scan.odb
 read_flow_sdc
 
@@ -68,26 +69,6 @@ estimate_parasitics -placement
 # below the gates. Its estimate runs high at every gate, so that the free
 # registers came last. Each chain gives up as many buffers as its registers
 # lead the rest of the registers below the chain's input, rounded.
-proc driver_of {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [$pin getInst]
-    }
-  }
-  return ""
-}
-
-proc loads_of {net} {
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} {
-      continue
-    }
-    lappend loads [$pin getInst]
-  }
-  return $loads
-}
-
 proc is_delay {inst} {
   expr {$inst ne "" && [string match delaybuf_* [$inst getName]]}
 }
@@ -110,15 +91,6 @@ proc chain_members {head} {
       return $members
     }
     lappend members [lindex $loads 0]
-  }
-}
-
-proc pin_latency {pin corner} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise]
-  dict for {clock corners} $times {
-    return [expr {[dict get $corners $corner] * 1e12}]
   }
 }
 
@@ -208,6 +180,103 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # ---------------------------------------------------------------------------
+# Long leaf nets
+# ---------------------------------------------------------------------------
+
+# Run 10 gave 71 ps of clock slew at TT, against 60 ps, on 11 capture
+# registers whose leaf net spanned 9 by 57 um. A leaf net whose registers
+# span more than 40 um (half the perimeter of their box) is split along
+# its long side: a copy of its buffer, on the same input and so at the
+# same depth, drives the half of the registers farther from the buffer,
+# from their centre.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc split_long_leaves {limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set registers 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set master [[[$pin getInst] getMaster] getName]
+      if {[string match clkload* [[$pin getInst] getName]]} {
+        continue
+      }
+      if {![string match SDF* $master] && ![string match DFF* $master]} {
+        set registers 0
+        break
+      }
+      lappend sinks $pin
+    }
+    if {!$registers || [llength $sinks] < 4} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin $sinks {
+      lassign [inst_centre [$pin getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit * $micron} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set origin [lindex [inst_centre $driver] $axis]
+    set keyed {}
+    foreach pin $sinks {
+      set coordinate [lindex [inst_centre [$pin getInst]] $axis]
+      lappend keyed [list [expr {abs($coordinate - $origin)}] $pin]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set far [lmap entry [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $entry 1}]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $far {
+      lassign [inst_centre [$pin getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "[$driver getName]_split"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    foreach pin $far {
+      $pin disconnect
+      $pin connect $output
+    }
+    puts [format "leaf %-44s %3d registers over %5.1f by %5.1f um, %d moved to a copy" \
+      [$net getName] [llength $sinks] [expr {double($width) / $micron}] \
+      [expr {double($height) / $micron}] [llength $far]]
+    incr split
+  }
+  return $split
+}
+
+set leaves_split [split_long_leaves 40]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # SRAM clocks
 # ---------------------------------------------------------------------------
 
@@ -287,6 +356,16 @@ set hold_tree [sta::time_sta_ui [sta::worst_slack_cmd min]]
 repair_timing -setup -setup_margin 10
 set cells_setup [count_cells]
 
+# ---------------------------------------------------------------------------
+# Useful skew at leaf clock gates
+# ---------------------------------------------------------------------------
+
+source flow/useful_skew.tcl
+
+repair_timing -setup -setup_margin 10
+set cells_skew [count_cells]
+
+
 # Hold is repaired in the flow's mode, where scan_en is free, so the shift
 # paths from QN to SI are fixed with the functional paths, at both corners.
 # The delay cells, which the ban on weak cells holds back, are freed here,
@@ -338,10 +417,14 @@ set channel [open $build/cts.rpt w]
 puts $channel [format "%-32s %10d" "cells after placement" $cells_placed]
 puts $channel [format "%-32s %10d" "clock tree cells" [expr {$cells_tree - $cells_placed}]]
 puts $channel [format "%-32s %10d" "setup repair cells" [expr {$cells_setup - $cells_tree}]]
-puts $channel [format "%-32s %10d" "hold buffers" [expr {$cells_hold - $cells_setup}]]
+puts $channel [format "%-32s %10d" "skew and second repair cells" [expr {$cells_skew - $cells_setup}]]
+puts $channel [format "%-32s %10d" "hold buffers" [expr {$cells_hold - $cells_skew}]]
 puts $channel [format "%-32s %10d" "cells (no taps)" [count_cells]]
 puts $channel [format "%-32s %10d" "delay buffers removed" $delay_removed]
 puts $channel [format "%-32s %10d" "SRAM clock buffers" $sram_buffers]
+puts $channel [format "%-32s %10d" "long leaf nets split" $leaves_split]
+puts $channel [format "%-32s %10d" "useful-skew gate moves up" $skew_hoists]
+puts $channel [format "%-32s %10d" "useful-skew buffers" $skew_buffers]
 lassign [latency_range clk slow] earliest latest
 puts $channel [format "%-32s %10.1f" "clk earliest register, slow (ps)" $earliest]
 puts $channel [format "%-32s %10.1f" "clk mean arrival, slow (ps)" [mean_clock_arrival clk slow]]

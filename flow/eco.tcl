@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl  Threshold-voltage swaps on the routed database
+# eco.tcl  Threshold-voltage swaps and buffer repair on the routed database
 # ---------------------------------------------------------------------------
 
 set build $::env(BUILD_DIR)
@@ -147,7 +147,96 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-set after [figures]
+set swapped [figures]
+
+# ---------------------------------------------------------------------------
+# Buffer repair and incremental routing
+# ---------------------------------------------------------------------------
+
+# Hold misses that swaps cannot mend, and slew over the limit, take
+# buffers. Cells already placed are locked while the new ones are
+# legalized, the wires of every net whose pins changed are removed, and
+# the router fills in only what is missing.
+proc net_signature {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  lsort $pins
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $old_cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    incr added
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name]} {
+    $inst setPlacementStatus [lindex [dict get $old_cells $name] 2]
+  }
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental
+puts "eco: $added cells added, $rerouted nets to route"
+
+if {$added > 0} {
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
+set violations 0
+if {$added > 0 && [file exists $build/eco_drc.rpt]} {
+  set channel [open $build/eco_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "*violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+
+# Timing after the ECO is read from the final stage's extraction, since
+# extraction here would drop the router's patches.
 write_db $build/6_1_eco.odb
 
 # ---------------------------------------------------------------------------
@@ -156,10 +245,13 @@ write_db $build/6_1_eco.odb
 
 set channel [open $build/eco.rpt w]
 puts $channel [format "%-10s %10s %12s %12s %12s" step "WNS (ps)" "TNS (ps)" "hold SS (ps)" "hold FF (ps)"]
-foreach label {before after} row [list $before $after] {
+foreach label {before swaps} row [list $before $swapped] {
   puts $channel [format "%-10s %10.1f %12.1f %12.1f %12.1f" $label {*}$row]
 }
 puts $channel ""
 puts $channel [format "%-24s %10d" "setup swaps to SLVT" $setup_swaps]
 puts $channel [format "%-24s %10d" "hold swaps to LVT" $hold_swaps]
+puts $channel [format "%-24s %10d" "buffers added" $added]
+puts $channel [format "%-24s %10d" "nets rerouted" $rerouted]
+puts $channel [format "%-24s %10d" "router violations" $violations]
 close $channel

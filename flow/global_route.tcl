@@ -58,10 +58,14 @@ record "global route"
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
 
-repair_design
+# Run 10 left 26 pins of one buffered net at 0.350 ns of slew against the
+# 0.32 ns limit at SS once routed, so the design repair keeps a margin for
+# the step from global-route to extracted parasitics. The SRAM inputs get
+# their own hold margin in the flow's constraints (corners.tcl).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
 global_route -start_incremental
 detailed_placement
