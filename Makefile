@@ -256,9 +256,12 @@ signoff: views
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# RECORD=--record renews runs/signoff.csv from this run (never in CI)
+RECORD ?=
+
 signoff-command:
 	rm -f $(SIGNOFF_DIR)/report.json
-	$(SIGNOFF) -j 8 --out $(SIGNOFF_DIR)
+	$(SIGNOFF) -j 8 $(RECORD) --out $(SIGNOFF_DIR)
 	test -s $(SIGNOFF_DIR)/report.json
 
 LATE_CHECKS := scan-shift scan-shift-fault targets targets-fault power power-fault
