@@ -69,6 +69,35 @@ proc gate_slacks {gate registers} {
   list $capture [worst_pin_slack $registers QN slack_max]
 }
 
+# Registers on port paths must stay within 5% of the period of the mean
+# arrival (the sign-off limit on port skew), so gates that clock any of
+# them are left where the tree put them.
+proc port_registers {} {
+  set registers [dict create]
+  set inputs [get_ports -filter "direction == input" {sp_* apb_*}]
+  set outputs [get_ports -filter "direction == output" {tp_* apb_*}]
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 20000 \
+                  -endpoint_path_count 1 -slack_max 1e9] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 20000 \
+                  -endpoint_path_count 20000 -unique_paths_to_endpoint -slack_max 1e9] {
+    lappend pins [get_property $path startpoint]
+  }
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  return $registers
+}
+
 proc leaf_gates {} {
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -76,7 +105,17 @@ proc leaf_gates {} {
       continue
     }
     set registers [leaf_registers $inst]
-    if {[llength $registers] > 0} {
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set on_port 0
+    foreach register $registers {
+      if {[dict exists $::skew_port_registers $register]} {
+        set on_port 1
+        break
+      }
+    }
+    if {!$on_port} {
       lappend gates $inst $registers
     }
   }
@@ -124,6 +163,9 @@ proc hoist_gate {gate} {
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+set skew_port_registers [port_registers]
+puts "useful skew: [dict size $skew_port_registers] registers on port paths stay"
 
 set skew_margin  10.0
 set skew_trigger -5.0
