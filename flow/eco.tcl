@@ -11,6 +11,12 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 
+# On extracted parasitics the flow's hold at the SRAM inputs matched the
+# sign-off run's within a few ps on run 10, so the ECO keeps only 5 ps of
+# the earlier stages' 20 ps extra at the SRAM clock pins.
+set_clock_uncertainty -hold 13 [get_pins -of_objects \
+  [get_cells -filter "ref_name == fakeram7_64x256"] -filter "name == clk"]
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
@@ -184,6 +190,8 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set repaired [figures]
+puts "eco: after buffer repair, on the routed parasitics and estimates for new nets: WNS [format %.1f [lindex $repaired 0]], hold SS [format %.1f [lindex $repaired 2]], hold FF [format %.1f [lindex $repaired 3]] ps"
 
 set added 0
 foreach inst [$block getInsts] {
@@ -219,9 +227,23 @@ foreach net [$block getNets] {
   incr rerouted
 }
 global_route -end_incremental
-puts "eco: $added cells added, $rerouted nets to route"
+puts "eco: $added cells added, $rerouted nets with new pins"
 
+# An incremental detailed route on run 10's database, with 599 new
+# buffers, stopped in its third pass with DRT-1231 (a pin without an
+# access point) on a net that had kept its wires. Once cells are added,
+# every signal wire is removed and the whole design is routed again on
+# the updated guides.
 if {$added > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 }
 set violations 0
@@ -245,13 +267,13 @@ write_db $build/6_1_eco.odb
 
 set channel [open $build/eco.rpt w]
 puts $channel [format "%-10s %10s %12s %12s %12s" step "WNS (ps)" "TNS (ps)" "hold SS (ps)" "hold FF (ps)"]
-foreach label {before swaps} row [list $before $swapped] {
+foreach label {before swaps buffers} row [list $before $swapped $repaired] {
   puts $channel [format "%-10s %10.1f %12.1f %12.1f %12.1f" $label {*}$row]
 }
 puts $channel ""
 puts $channel [format "%-24s %10d" "setup swaps to SLVT" $setup_swaps]
 puts $channel [format "%-24s %10d" "hold swaps to LVT" $hold_swaps]
 puts $channel [format "%-24s %10d" "buffers added" $added]
-puts $channel [format "%-24s %10d" "nets rerouted" $rerouted]
+puts $channel [format "%-24s %10d" "nets with new pins" $rerouted]
 puts $channel [format "%-24s %10d" "router violations" $violations]
 close $channel
