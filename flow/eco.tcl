@@ -257,9 +257,6 @@ if {$added > 0 && [file exists $build/eco_drc.rpt]} {
   close $channel
 }
 
-# Timing after the ECO is read from the final stage's extraction, since
-# extraction here would drop the router's patches.
-write_db $build/6_1_eco.odb
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -277,3 +274,7 @@ puts $channel [format "%-24s %10d" "buffers added" $added]
 puts $channel [format "%-24s %10d" "nets with new pins" $rerouted]
 puts $channel [format "%-24s %10d" "router violations" $violations]
 close $channel
+
+# Timing after the ECO is read from the final stage's extraction, since
+# extraction here would drop the router's patches.
+write_db $build/6_1_eco.odb
