@@ -67,10 +67,10 @@ $(BUILD_DIR)/5_2_detail_route.inputs: $(BUILD_DIR)/5_1_global_route.odb FORCE
 	$(call stamp,flow/detail_route.tcl flow/corners.tcl $(BUILD_DIR)/5_1_global_route.odb)
 
 $(BUILD_DIR)/6_1_eco.inputs: $(BUILD_DIR)/5_2_detail_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/5_2_detail_route.odb $(BUILD_DIR)/5_2_detail_route.spef,SIGNOFF_MODE=$(LATE_MODE))
+	$(call stamp,flow/eco.tcl flow/corners.tcl flow/routed_margins.tcl constraints/ted.sdc $(BUILD_DIR)/5_2_detail_route.odb $(BUILD_DIR)/5_2_detail_route.spef,SIGNOFF_MODE=$(LATE_MODE))
 
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/6_1_eco.odb FORCE
-	$(call stamp,flow/final.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/6_1_eco.odb,SIGNOFF_MODE=$(LATE_MODE))
+	$(call stamp,flow/final.tcl flow/corners.tcl flow/routed_margins.tcl constraints/ted.sdc $(BUILD_DIR)/6_1_eco.odb,SIGNOFF_MODE=$(LATE_MODE))
 
 # ---------------------------------------------------------------------------
 # Stages

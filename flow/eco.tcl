@@ -11,11 +11,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 
-# On extracted parasitics the flow's hold at the SRAM inputs matched the
-# sign-off run's within a few ps on run 10, so the ECO keeps only 5 ps of
-# the earlier stages' 20 ps extra at the SRAM clock pins.
-set_clock_uncertainty -hold 13 [get_pins -of_objects \
-  [get_cells -filter "ref_name == fakeram7_64x256"] -filter "name == clk"]
+source flow/routed_margins.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

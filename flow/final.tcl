@@ -10,6 +10,7 @@ read_db $build/6_1_eco.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
+source flow/routed_margins.tcl
 
 # ---------------------------------------------------------------------------
 # Fill
