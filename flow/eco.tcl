@@ -185,7 +185,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 set repaired [figures]
 puts "eco: after buffer repair, on the routed parasitics and estimates for new nets: WNS [format %.1f [lindex $repaired 0]], hold SS [format %.1f [lindex $repaired 2]], hold FF [format %.1f [lindex $repaired 3]] ps"
 
