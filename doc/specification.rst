@@ -675,6 +675,38 @@ launch and capture share only the root. The spread limits the hold misses
 between neighbours in a scan chain, which are ordered by leaf clock net so
 that few of them cross a gate.
 
+8.6 Useful skew and leaf nets
+-----------------------------
+
+The lane multiply is the longest stage, and its operand registers in the
+fetch sit behind the fetch's lane gate, deeper in the tree than the lane
+gates that clock the products. Run 10 missed setup by 47 ps there, of which
+110 ps was this skew. After the first setup repair, the clock stage
+therefore moves leaf gates (gates with no gate or SRAM below them) as
+follows.
+
+* A gate whose registers launch into setup misses is moved up the tree, one
+  buffer at a time, while what its registers and its enable capture keeps
+  10 ps of slack.
+* A gate whose registers capture setup misses takes up to four delay
+  buffers at its clock input, while what its registers launch keeps
+  positive slack.
+* A gate that clocks a register on a port path is not moved, since the port
+  budgets count from the mean register arrival.
+
+The registers of a moved gate are offset from the balanced tree on
+purpose, and the spread of section 8.5 includes these offsets. The clock
+stage gives each move in its log and counts them in its report.
+
+The SRAM inputs need 50 ps of hold, and run 10 missed it by up to 15.6 ps
+at FF once routed. The flow's stages therefore ask 20 ps more hold at the
+SRAM clock pins than the sign-off modes up to routing, and 15 ps more
+after it, where the ECO's reroute moves the wires again.
+
+Leaf nets whose registers span more than 40 um (half the perimeter of
+their box) are split between the leaf buffer and a copy of it on the same
+input, so that the clock slew at the typical corner stays under 60 ps.
+
 9 Scan
 ======
 
