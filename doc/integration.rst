@@ -58,7 +58,7 @@ Liberty models carry the insertion delay of the block's trees in their arcs,
 and the chip times the boundary with them. ``make views`` writes them at the
 slow, typical and fast corners, each in a session of its own, with the LEF
 abstract, the SDC and the GDS. The mean register insertion delay of ``clk``
-is 511.7 ps at SS and 299.5 ps at FF (run 09). Each input is budgeted with a
+is 507.2 ps at SS and 300.5 ps at FF (run 11). Each input is budgeted with a
 ``BUFx4_ASAP7_75t_L`` driver, and ``tp_*`` with a 10 fF load. The interpolator
 that receives ``tp_*`` sits across the DSP and gets the largest budget, 470 ps.
 
@@ -72,7 +72,7 @@ and one on ``pclk`` (``scan_in[8]``, ``scan_out[8]``). In mode ``shift`` both
 controls them. In mode ``func`` the chip ties ``scan_en`` and ``scan_mode``
 low. The scan budgets are 45% of the related clock period on each side. The
 chains of the final netlist hold 1,181 or 1,182 flops each on ``clk`` and
-137 on ``pclk`` (run 10). SDFHx1 has only a QN output, so each chain
+137 on ``pclk`` (run 11). SDFHx1 has only a QN output, so each chain
 inverts its data once for each flop. The order of the flops is in the
 stitching report of the build (``scan_chains.rpt``).
 

@@ -951,7 +951,10 @@ between the runs.
 The first routed layout (run 09) holds 68,408 cells with a cell area of
 10,287 um2. It contains 2,373 clock tree cells and about 3,450 hold buffers,
 against the 2,000 shift-path buffers and 5,300 SRAM input buffers that
-section 12.2 foresaw.
+section 12.2 foresaw. Run 11, the first to meet setup and hold, holds
+70,490 cells with a cell area of 10,457 um2, of which 2,311 are clock tree
+cells and 5,345 hold buffers (4,994 after the tree, with the SRAM inputs'
+extra margin of section 8.6, and 351 in the ECO).
 
 14 Verification
 ===============
@@ -988,4 +991,7 @@ test or run that covers each finding.
 
 The RTL is frozen as it stands after run 09, which is the RTL of commit
 eee973f. From then on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit.
+or a failing test, named in its commit. One change has been made since. Each
+accumulator entry has its own generate block, so that its registers keep
+their names through synthesis (commit 917bd59, for the rtl check of run
+10, which matched the registers of its unpacked arrays to the wrong bits).

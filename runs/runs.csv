@@ -9,3 +9,4 @@ run,commit,stage,lanes,synth_cells,placed_cells,utilization_pct,wns_ps,tns_ps,ho
 08_tree_balance,86efdc4,global_route,4,51395,68408,,-49.0,-3598.7,0.9,0,,,18.9,chains by leaf clock net; delay chains trimmed and SRAM clocks buffered; 3385 hold buffers after the tree (10497 in run 07a); register spread 77 ps at SS; hold is FF after global-route repair
 09_first_route,602552e,final,4,51395,68408,61.1,-47.4,-541.8,-15.6,0,18952,10286.5,23.4,first routed layout; no router marker; ECO swaps threshold flavours only (590 to SLVT and 50 to LVT); its database lost the router's patches; drc is sign-off's marker count; hold is FF
 10_signoff,b5c222c,final,4,51395,68408,61.1,-47.4,-541.8,-15.6,0,2,10286.5,23.4,run 09 ECO and final stages repeated with the routing stage's SPEF; patches kept; whole sign-off run with --record; drc counts the two M5.S.1 markers at the clock pin
+11_useful_skew,0b6733a,final,4,51602,70490,61.7,14.7,0.0,0.5,0,0,10456.9,19.9,make signoff from a clean clone; useful skew at leaf gates (fetch lane gate 105 ps earlier); 12 leaf nets split; ECO of 351 hold buffers with a full reroute; figures from the whole sign-off run; hold is FF; clock slew 142.8 ps at TT and port skew 52.8 ps open

@@ -10,49 +10,42 @@ full scan and clock gating.
 
 ![Routed layout of the ted level](runs/layout.png)
 
-The picture is the routed layout of run 09 in [runs/runs.csv](runs/runs.csv)
-(run 10 differs only in the router's patches), drawn from its GDS with M3 to
-M7 only: the SRAM columns lie along the north
+The picture is the routed layout of run 11 in [runs/runs.csv](runs/runs.csv),
+drawn from its GDS with M3 to M7 only: the SRAM columns lie along the north
 edge, the fetch fills the channel between them, and the lanes, the back end
 and the control logic lie below. [runs/place.png](runs/place.png) colours
 the placed cells of run 04 by unit.
 
 ## Status
 
-The block is **not signed off**. Figures below come from runs 09 and 10 in
-[runs/](runs/) (RTL of commit eee973f, flow stages of commit b5c222c), from
-the whole sign-off run `signoff run signoff/ted.toml --record` on the run 10
-layout (bench of commit 2794431), and from the project's checks on run 09. The RTL is frozen (section 14.1 of the
-specification). Commits after that run change the floorplan only where
-its report asked for it (the clock pin), and no layout has been made with
-them yet.
+The block is **not signed off**. Figures below come from run 11 in
+[runs/](runs/), the first `make signoff RECORD=--record` from a clean clone
+(results equal to a clean run of commit 0b6733a), which built the layout,
+ran the whole sign-off and then the project's checks. The RTL is frozen
+(section 14.1 of the specification); its one change since, in the
+accumulator, has its reason in its commit.
 
-Closed, by the whole sign-off run on run 10: lock, design, bench, coverage,
+Closed, by the whole sign-off run on run 11: lock, design, bench, coverage,
 mutants, gatesim, size, equivalence, structure, crossings, placement,
 macros, grid, routing, power, IR drop, LVS, corners, parasitics, SDC,
-constraints, exceptions and goals. The project's checks pass on the final
-netlist and database of run 09, whose netlist equals that of run 10: scan
-shift through all nine chains, idle and tracking power ratios, gating and
-SLVT shares. The four-state power-up run passes on the RTL.
+constraints, exceptions and goals. Slack, rtl and drc failed in that run
+only on rows of `signoff/pending` that had nothing left to hold: every
+setup and hold slack is positive in both modes at every corner (setup +14.7
+ps at SS, hold +0.5 ps at FF), the rtl check found no differing register,
+and the deck found no violation that it judges. Those rows are removed. The
+project's checks pass on run 11: scan shift through all nine chains, idle
+and tracking power ratios, gating and SLVT shares, SRAM clock offsets. The
+four-state power-up run passes on the RTL.
 
 Open (each item stands in `signoff/pending` with its figure):
-- `slack`: setup at SS is -47.4 ps on 41 endpoints, all lane product
-  registers, whose operands drive 19 loads each through three buffers.
-  Hold misses by 9.5 ps at SS, 7.0 ps at TT and 15.6 ps at FF on 23
-  endpoints, mostly SRAM write data. Both need new cells, and the ECO stage
-  swaps threshold flavours only, so that no wire moves.
-- `electrical`: 26 pins of one buffered net over the slew limit at SS.
-- `clocks`: port skew of 50.8 ps against 47.1 ps at one register, and clock
-  slew of 71 ps against 60 ps at TT on 11 capture register clock pins.
-- `drc`: two M5.S.1 markers between the clock pin and the rst_n pin. The
-  floorplan now puts the clock pin on a track.
-- `rtl`: 37 registers of the accumulator's arrays are matched to the wrong
-  RTL bits, and 42 have no partner. The cause is taken to be the names that
-  synthesis gives their unpacked arrays, since the final netlist passes the
-  bench in gatesim and is proved equal to the synthesized one, but this is
-  not proved.
-- Register spread at SS of 82.5 ps against the 80 ps budget, and 68,408
-  placed cells against about 50,000.
+- `clocks`: clock slew of 142.8 ps against 60 ps at TT on 19 capture
+  register clock pins, and port skew of up to 52.8 ps against 47.1 ps on 12
+  of 560 port registers. Most of both come from one leaf net of the first
+  capture gate, whose registers the hold repair's legalization spread over
+  24 by 55 um and whose wire runs on M2 and M3.
+- `electrical`: one pin at 0.323 ns of slew against 0.32 ns at SS.
+- Register spread at SS of 132.0 ps against the 80 ps budget, from the
+  useful-skew moves, and 70,490 placed cells against about 50,000.
 
 ## Known weaknesses
 
@@ -64,7 +57,7 @@ Open (each item stands in `signoff/pending` with its figure):
   commit that meets an APB reset is dropped or taken whole). The
   accumulator's term in the root clock enable changes only power, since the
   fetch's spacing counter keeps the gate open longer.
-- The placed count is 37% over the 50,000 of the specification at the
+- The placed count is 41% over the 50,000 of the specification at the
   smallest legal `LANES`.
 - The power check cuts each bench run when its window closes, so the
   bench's end-of-run checks do not run there, and zero-delay activity leaves
@@ -83,33 +76,29 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | no negative slack at 941 ps | -47.4 ps, 41 endpoints | run 10, sign-off `slack` |
-| Hold at SS, TT and FF | no negative slack | -9.5, -7.0 and -15.6 ps | run 10, sign-off `slack` |
+| Core clock, setup at SS | no negative slack at 941 ps | +14.7 ps | run 11, sign-off `slack` |
+| Hold at SS, TT and FF | no negative slack | +10.8, +9.5 and +0.5 ps | run 11, sign-off `slack` |
 | Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | bench `test=workload` |
 | Latency | 38 + 64/LANES = 54 cycles | 42 | bench `test=workload` |
 | LANES | 4, 5 or 6 | 4 (ID register) | bench `test=workload` |
-| Placed cells | about 50,000 | 68,408 (51,395 synthesized) | run 10 |
+| Placed cells | about 50,000 | 70,490 (51,602 synthesized) | run 11 |
 | Starting utilization | 54% | 54.2% | run 04 |
 | Outline | H = 1.4 W | 141.2 x 197.6 um | run 04 |
-| SLVT share | at most 35% of cells | 23.4% | run 09, target check |
-| Flops behind clock gates | at least 90% | 99.3% | run 09, target check |
-| Idle power / full load | at most 12% | 2.8% | run 09, power check |
-| Tracking power / full load | at most 20% | 6.8% | run 09, power check |
-| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 511.7 ps, 82.5 ps, 21.7 ps | run 09, target check |
-| Static IR drop | 3% per rail | 0.89% (6.2 mV) | run 10, sign-off `ir` |
+| SLVT share | at most 35% of cells | 19.9% | run 11, target check |
+| Flops behind clock gates | at least 90% | 99.3% | run 11, target check |
+| Idle power / full load | at most 12% | 2.6% | run 11, power check |
+| Tracking power / full load | at most 20% | 6.7% | run 11, power check |
+| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 507.2 ps, 132.0 ps, 20.5 ps | run 11, target check |
+| Static IR drop | 3% per rail | 1.01% (7.1 mV) | run 11, sign-off `ir` |
 
-The whole sign-off run on run 10 gave the next verdicts.
+The whole sign-off run on run 11 gave the next verdicts.
 
 | Verdict | Checks |
 |---|---|
 | PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, sdc, constrained, exceptions, goals |
-| FAIL | rtl (37 accumulator registers matched to the wrong RTL bits), drc (two M5.S.1 markers at the clock pin) |
-| OPEN | slack, clocks, electrical (in `signoff/pending`) |
-| N/A | frozen, rebuilt, antenna (the kit has no antenna rules), levels, faults, record (first `--record` run) |
-
-`make signoff` is written but has not yet run from a clean checkout: runs
-09 and 10 ran its stages one by one in their build folders, and its
-sign-off step by hand.
+| FAIL | slack, rtl, drc, each only on a pending row that had nothing left to hold (removed since) |
+| OPEN | clocks, electrical (in `signoff/pending`) |
+| N/A | frozen, rebuilt, antenna (the kit has no antenna rules), levels, faults, record (`--record` run) |
 
 ## Layout of the repository
 
@@ -158,6 +147,11 @@ Other targets:
 | `bash tests/fetch_schedule/run.sh` | Cycle simulation of the read schedule |
 | `bash tests/back/run.sh`, `bash tests/ctrl/run.sh` | Unit benches |
 | `bash tests/four_state/run.sh` | Four-state power-up run in Icarus |
+
+Run 11 is `make signoff RECORD=--record` from a clean clone with an empty
+build folder. It ended `signoff: 9 passed, 2 failed`: the sign-off
+command's verdict (FAIL, see Status) and the target check's register
+spread. Every fault case failed as it must.
 
 Sign-off that the `signoff` command does not make is covered by the
 project's own scripts: the scan shift simulation, the four-state run, the
