@@ -108,9 +108,10 @@ slack is positive in both modes at every corner: setup +14.7 ps at SS
 (``capture_data[343]_reg``). The rtl check found no differing or unmatched
 register, and 670 of 29,899 compare points rest on random runs. The deck
 found no violation outside the rules that stock blocks break too. Those
-three rows are removed, and a run of the five checks concerned
-(``--only slack,rtl,drc,clocks,electrical``) repeats them against the new
-list.
+three rows are removed. A run of the five checks concerned against the new
+list (``--only slack,rtl,drc,clocks,electrical``, same layout) then ended::
+
+   SIGNOFF PARTIAL ted (not signed off): 3 passed; open: clocks, electrical
 
 .. table:: Sign-off figures
 

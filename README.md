@@ -32,7 +32,9 @@ constraints, exceptions and goals. Slack, rtl and drc failed in that run
 only on rows of `signoff/pending` that had nothing left to hold: every
 setup and hold slack is positive in both modes at every corner (setup +14.7
 ps at SS, hold +0.5 ps at FF), the rtl check found no differing register,
-and the deck found no violation that it judges. Those rows are removed. The
+and the deck found no violation that it judges. Those rows are removed,
+and a run of slack, rtl, drc, clocks and electrical on the same layout
+against the new list passed the first three and left the last two open. The
 project's checks pass on run 11: scan shift through all nine chains, idle
 and tracking power ratios, gating and SLVT shares, SRAM clock offsets. The
 four-state power-up run passes on the RTL.
