@@ -12,8 +12,9 @@ step (025e5ab) before the clock stage, and the ECO and final changes
 (d4c6462 to 0b6733a) before the ECO stage. The ECO stage of commit 298dc9d
 stopped at its first lines, because ``flow/routed_margins.tcl`` had not
 been committed, and make resumed at that stage once 0b6733a added it.
-Since every stage is stamped by the content of its inputs, the result is
-that of a clean run of commit 0b6733a. The flow ran on 8 threads.
+Since every stage is stamped by the content of its inputs and the thread
+count is fixed, the result is taken to be that of a clean run of commit
+0b6733a, which has not been repeated. The flow ran on 8 threads.
 
 The RTL differs from run 10 in one unit: each accumulator entry has its own
 generate block (commit 917bd59), so that its registers keep their names.
@@ -141,7 +142,8 @@ M2 and M3, so the capture registers on it see 142.8 ps of slew at TT and
 arrive up to 49 ps after the mean. The split of long leaf nets ran before
 the hold repair, whose legalization may move a cell 1,000 sites and 200
 rows to find room at the SRAM inputs, and this net was not among the
-twelve split. The next run needs the split after that legalization, or the
+twelve split. That the legalization spread its registers is the likely
+cause, but the registers' positions before it were not compared. The next run needs the split after that legalization, or the
 flops held in place during it, and the clock leaf nets kept on M4 and
 above.
 

@@ -20,7 +20,8 @@ the placed cells of run 04 by unit.
 
 The block is **not signed off**. Figures below come from run 11 in
 [runs/](runs/), the first `make signoff RECORD=--record` from a clean clone
-(results equal to a clean run of commit 0b6733a), which built the layout,
+(its stages are those of commit 0b6733a, pulled in before the stage that
+each later commit changes), which built the layout,
 ran the whole sign-off and then the project's checks. The RTL is frozen
 (section 14.1 of the specification); its one change since, in the
 accumulator, has its reason in its commit.
@@ -43,8 +44,9 @@ Open (each item stands in `signoff/pending` with its figure):
 - `clocks`: clock slew of 142.8 ps against 60 ps at TT on 19 capture
   register clock pins, and port skew of up to 52.8 ps against 47.1 ps on 12
   of 560 port registers. Most of both come from one leaf net of the first
-  capture gate, whose registers the hold repair's legalization spread over
-  24 by 55 um and whose wire runs on M2 and M3.
+  capture gate, whose eleven registers span 24 by 55 um and whose wire runs
+  on M2 and M3. The hold repair's legalization, which may move a cell far
+  at the SRAM inputs, is the likely cause, but this is not confirmed.
 - `electrical`: one pin at 0.323 ns of slew against 0.32 ns at SS.
 - Register spread at SS of 132.0 ps against the 80 ps budget, from the
   useful-skew moves, and 70,490 placed cells against about 50,000.
