@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# clock_procs.tcl  Clock-tree helpers shared by the clock stage's steps
+# clock_procs.tcl  Clock-tree procedures shared by the clock stage
 # ---------------------------------------------------------------------------
 
 proc driver_of {net} {
