@@ -282,7 +282,7 @@ $(addprefix signoff-,$(EARLY_CHECKS)): signoff-%:
 # unwritten report fails it. The checks on the placed design never rebuild
 # it, so that a failed placement is not run again for each of them.
 CI_DIR   := build/ci
-CI_STEPS := model signoff four-state four-state-fault place early floorplan floorplan-fault
+CI_STEPS := model four-state four-state-fault place early floorplan floorplan-fault signoff
 
 ci:
 	@passed=0; failed=0; \
@@ -301,10 +301,12 @@ ci:
 ci-model:
 	python3 -m unittest discover -s model
 
-# SIGNOFF OPEN and PARTIAL exit 0 and count as passed
+# SIGNOFF OPEN and PARTIAL exit 0 and count as passed. The goals take the
+# outline from the placed database, the only layout that CI builds.
 ci-signoff:
 	rm -f $(CI_DIR)/signoff/report.json
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j 8 --out $(CI_DIR)/signoff
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,placement,goals -D layout=3_place \
+	  -j 8 --out $(CI_DIR)/signoff
 	test -s $(CI_DIR)/signoff/report.json
 
 ci-four-state:

@@ -92,3 +92,14 @@ max    = 16.0
 figure = "latency_fixed_cycles"      # latency is at most 38 + 64/LANES cycles
 value  = "bench_latency_cycles - 64 / bench_lanes"
 max    = 38.0
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# The outline that 54% starting utilization and H = 1.4 W give for the
+# frozen RTL: a die of about 141.2 um by 197.6 um (27,898 um2), within 1%.
+[[goal]]
+figure = "die_area_um2"
+min    = 27600.0
+max    = 28200.0

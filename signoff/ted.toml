@@ -6,9 +6,13 @@ include  = "signoff/ted.limits.toml"
 design   = "design.json"
 patience = 4                         # about 50,000 cells and four SRAMs
 
+# CI has only the placed database, on which it measures the outline
+[vars]
+layout = "final"
+
 [files]
 synth = "build/ted/synth.v"
-odb   = "build/ted/final.odb"
+odb   = "build/ted/$layout.odb"
 gds   = "build/ted/final.gds"
 
 [[macro]]
