@@ -17,6 +17,7 @@ if {![info exists ::env(PLATFORM_DIR)]} {
 }
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/corners.tcl
+source flow/clock_segments.tcl
 
 # The check runs beside the layout runs, so it keeps to two threads.
 set_thread_count 2
@@ -26,6 +27,7 @@ if {[info exists ::env(TARGETS_DB)]} {
   set database $::env(TARGETS_DB)
 }
 read_db $database
+set skew_groups_file $build/skew_groups.rpt
 
 if {[info exists ::env(CHECK_FAULT)]} {
   source $::env(CHECK_FAULT)
@@ -50,7 +52,7 @@ proc judge {label value limit sense} {
     set bound [format "<= %.1f" $limit]
   }
   set result [expr {$good ? "PASS" : "FAIL"}]
-  lappend ::verdicts [format "%-46s %8.1f %9s  %s" $label $value $bound $result]
+  lappend ::verdicts [format "%-52s %8.1f %9s  %s" $label $value $bound $result]
   if {$good} {
     incr ::passed
   } else {
@@ -125,6 +127,54 @@ if {[llength $flop_pins] == 0} {
 }
 if {[llength $sram_pins] == 0} {
   unmeasured "no SRAM clock pins"
+}
+
+# ---------------------------------------------------------------------------
+# Skew groups
+# ---------------------------------------------------------------------------
+
+# The clock stage lists each gate that it moved for useful skew, with its
+# register count and planned offset at SS. A gate missing from the design,
+# or a group whose count differs, fails, since its offset would be judged
+# on other registers.
+set planned [dict create]
+if {![file exists $skew_groups_file]} {
+  unmeasured "no skew group report $skew_groups_file"
+} else {
+  set channel [open $skew_groups_file r]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\d+)\s+([-+]?\d+(?:\.\d*)?)$} $line -> gate count offset]} {
+      unmeasured "$skew_groups_file line $number unparsed: $line"
+    } elseif {[dict exists $planned $gate]} {
+      unmeasured "$skew_groups_file line $number repeats $gate"
+    } else {
+      dict set planned $gate [list $count $offset]
+    }
+  }
+  close $channel
+}
+
+set group_of [dict create]
+dict for {gate plan} $planned {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+    unmeasured "skew group gate $gate is not a clock gate of the design"
+    dict unset planned $gate
+    continue
+  }
+  set registers [clock_segments::registers_below $inst]
+  if {[llength $registers] != [lindex $plan 0]} {
+    lappend failures "skew group $gate has [llength $registers] registers, the report gives [lindex $plan 0]"
+  }
+  foreach register $registers {
+    dict set group_of $register $gate
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -326,6 +376,7 @@ sta::worst_slack_cmd max
 
 set corners {slow fast}
 set register_times [dict create]
+set group_times [dict create]
 set unclocked 0
 set partial 0
 foreach pin $flop_pins {
@@ -333,12 +384,17 @@ foreach pin $flop_pins {
   if {[dict size $times] == 0} {
     incr unclocked
   }
+  set register [[[sta::sta_to_db_pin $pin] getInst] getName]
+  set group [expr {[dict exists $group_of $register] ? [dict get $group_of $register] : "balanced"}]
   dict for {clock by_corner} $times {
     if {[dict size $by_corner] != [llength $corners]} {
       incr partial
     }
     dict for {corner time} $by_corner {
       dict lappend register_times [list $clock $corner] $time
+      if {$clock eq "clk"} {
+        dict lappend group_times [list $group $corner] $time
+      }
     }
   }
 }
@@ -378,7 +434,49 @@ foreach clock {clk pclk} {
       $earliest $mean $latest [expr {$latest - $earliest}]]
     if {$clock eq "clk" && $corner eq "slow"} {
       judge "clk mean insertion delay, slow (ps)" $mean 550.0 max
-      judge "clk register spread, slow (ps)" [expr {$latest - $earliest}] 80.0 max
+    }
+  }
+}
+show "The clk spread above holds the useful-skew offsets and is judged by group below."
+
+# Each group's spread is held to the tree budget, and each moved group's
+# offset from the balanced group to its plan within skew_bound. Routing
+# and the ECO shifted run 11's offsets by up to 15.5 ps, and one BUFx12
+# in a delay chain gave at least 22.5 ps at SS in its clock stage, so the
+# bound sits between the two and still catches a buffer level gained or lost.
+set skew_budget 80.0
+set skew_bound  20.0
+show ""
+show "clk skew groups (ps)"
+show [format "%-28s %-6s %9s %9s %9s %9s %9s %9s %9s" group corner registers earliest mean latest spread offset planned]
+foreach group [concat balanced [dict keys $planned]] {
+  foreach corner $corners {
+    set key [list $group $corner]
+    if {![dict exists $group_times $key]} {
+      unmeasured "no clk arrivals in skew group $group at the $corner corner"
+      continue
+    }
+    set times [dict get $group_times $key]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set spread [expr {$latest - $earliest}]
+    set group_mean($group,$corner) $mean
+    set offset ""
+    set plan ""
+    if {$group ne "balanced" && [info exists group_mean(balanced,$corner)]} {
+      set offset [format %.1f [expr {$mean - $group_mean(balanced,$corner)}]]
+      if {$corner eq "slow"} {
+        set plan [format %.1f [lindex [dict get $planned $group] 1]]
+      }
+    }
+    show [format "%-28s %-6s %9d %9.1f %9.1f %9.1f %9.1f %9s %9s" $group $corner [llength $times] \
+      $earliest $mean $latest $spread $offset $plan]
+    if {$corner eq "slow"} {
+      judge "clk $group spread, slow (ps)" $spread $skew_budget max
+      if {$plan ne ""} {
+        judge "$group offset off plan, slow (ps)" [expr {abs($offset - $plan)}] $skew_bound max
+      }
     }
   }
 }
@@ -404,12 +502,26 @@ foreach name [lsort [array names sram_times]] {
 }
 
 # ---------------------------------------------------------------------------
+# Insertion delay by segment
+# ---------------------------------------------------------------------------
+
+show ""
+show "clk insertion delay by segment, slow"
+if {[catch {clock_segments::table clk slow} lines]} {
+  unmeasured "clock segments: $lines"
+} else {
+  foreach line $lines {
+    show $line
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
 
 show ""
 show "Targets"
-show [format "%-46s %8s %9s  %s" target value limit result]
+show [format "%-52s %8s %9s  %s" target value limit result]
 foreach line $verdicts {
   show $line
 }

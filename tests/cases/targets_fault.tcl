@@ -79,3 +79,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# One delay cell more ahead of the status gate, which the clock stage had
+# moved later by four buffers, so that its offset leaves its plan
+set status_gate [$block findInst u_ctrl.u_status_gate.u_icg]
+delay_loads [[$status_gate findITerm CLK] getNet] 1 fault_skew_delay
+
+# A skew group report with a line that no reader can take
+set damaged $::build/skew_groups_fault.rpt
+file copy -force $::skew_groups_file $damaged
+set channel [open $damaged a]
+puts $channel "u_fetch.u_lane_gate.u_icg about -70 ps"
+close $channel
+set ::skew_groups_file $damaged
