@@ -656,24 +656,71 @@ the snapshot copy have gates too.
 ---------------------
 
 The tree is built after scan stitching, and the SRAM clock pins hang on the
-register tree behind their own gates. The next table gives the budget at SS,
-which the project's target check measures on the routed database.
+register tree behind their own gates. The ``clk`` registers fall into skew
+groups. Each gate that the clock stage moves for useful skew (section 8.6)
+heads a group of the registers below it, and every other ``clk`` register
+belongs to the balanced group. The spread budget applies within each group,
+and each moved group sits at a planned offset from the balanced group. The
+next table gives the budget at SS, which the project's target check
+measures on the routed database.
 
 .. table:: Clock tree budget at SS
 
-   ==================================  =========  ==========================
-   Figure                              Budget     Reason
-   ==================================  =========  ==========================
-   Mean ``clk`` register insertion     550 ps     5% OCV on the unshared tree
-   Spread of ``clk`` registers         80 ps      hold buffers on scan paths
-   SRAM clock against register mean    40 ps      50 ps SRAM hold, 10% derate
-   ==================================  =========  ==========================
+   ======================================  =========  ===========================
+   Figure                                  Budget     Reason
+   ======================================  =========  ===========================
+   Mean ``clk`` register insertion         550 ps     5% OCV on the unshared tree
+   Spread within each skew group           80 ps      hold buffers on scan paths
+   Offset of a moved group against plan    20 ps      shift by routing and ECO
+   SRAM clock against register mean        40 ps      50 ps SRAM hold, 10% derate
+   ======================================  =========  ===========================
+
+The offset of a group is its mean register arrival minus the mean arrival of
+the balanced group. The clock stage measures the offset of each moved group
+at its end, on the placement estimate, and lists every moved gate with its
+register count and this planned offset. The target check fails when the list
+is missing or holds a line that it cannot read, and when the registers below
+a listed gate differ in number from the list. The 20 ps bound lies above the
+largest shift from the clock stage to the routed database in run 11
+(15.5 ps) and below the smallest step of one BUFx12 in a delay chain
+(22.5 ps at SS in the clock stage of run 11), so that a group that gains or
+loses a buffer level is caught. The spread of all ``clk`` registers holds
+the offsets. It is reported at SS and FF but not judged.
 
 The port budgets count from the mean register arrival, so a larger insertion
 delay costs the ports nothing, but its 5% OCV adds to every path whose
 launch and capture share only the root. The spread limits the hold misses
 between neighbours in a scan chain, which are ordered by leaf clock net so
-that few of them cross a gate.
+that few of them cross a gate. A shift path into or out of a moved group
+also sees the group's offset, and the clock stage repairs hold on the shift
+paths together with the functional paths. The reason for the budget is
+therefore met when every path holds in mode ``shift`` at FF. In run 11 the
+worst hold slack in that mode at FF is +11.2 ps (+13.6 ps on ``clk``),
+measured on the final database and parasitics in a session that holds the
+FF corner alone.
+
+The next table gives the skew groups of run 11 at SS on its final database.
+The clock stage of run 11 wrote no list of moved gates, so its planned
+offsets were measured afterwards on its clock stage database, for the moves
+that its log gives. The gate ``_92178_`` is a clock gate made by synthesis
+below the determinant's unit gate.
+
+.. table:: Skew groups of run 11 at SS
+
+   ==============================  =========  ========  ========  ========
+   Group                           Registers  Spread    Offset    Planned
+   ==============================  =========  ========  ========  ========
+   Balanced                            9,021  100.0 ps
+   ``u_fetch.u_lane_gate.u_icg``         266  15.5 ps   -73.3 ps  -68.4 ps
+   ``_92178_``                            76  3.3 ps     51.1 ps   65.0 ps
+   ``u_ctrl.u_status_gate.u_icg``         92  3.2 ps     45.0 ps   60.5 ps
+   All ``clk`` registers               9,455  132.0 ps
+   ==============================  =========  ========  ========  ========
+
+Run 11 meets the offset bound in every moved group but misses the spread
+budget in the balanced group, at 100.0 ps against 80 ps. That spread was
+85.3 ps on the placement estimate at the end of the clock stage, so most of
+it comes from the tree as built, not from routing.
 
 8.6 Useful skew and leaf nets
 -----------------------------
