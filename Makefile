@@ -217,6 +217,28 @@ check-power-fault: $(BUILD_DIR)/final.odb
 	  > build/power/fault.log 2>&1
 	grep "idle / workload: 100.0%, limit 12%  FAIL" build/power/fault.log
 
+# Power report from the outputs of check-power and check-targets, with the
+# clock gate enable checks of the final database at SS and FF, one corner a
+# session. It has no prerequisites, so no stage is rebuilt. RUN names the
+# run that the build belongs to.
+RUN        ?=
+GATING_DIR := build/power/gating
+
+GATING_SESSION = GATING_CORNER=$(1) GATING_OUT=$(GATING_DIR)/$(1).txt GATING_THREADS=2 timeout 1800 \
+  $(OPENROAD) -log $(GATING_DIR)/$(1).log tests/power/gating.tcl > /dev/null 2>&1
+
+.PHONY: power-report
+power-report:
+	mkdir -p $(GATING_DIR)
+	@$(call GATING_SESSION,slow) & slow=$$!; \
+	$(call GATING_SESSION,fast) & fast=$$!; \
+	status=0; \
+	wait $$slow || status=1; \
+	wait $$fast || status=1; \
+	grep -h "^gating: " $(GATING_DIR)/slow.log $(GATING_DIR)/fast.log; \
+	test $$status -eq 0 || { echo "power-report: gate checks failed, see $(GATING_DIR)"; exit 1; }
+	python3 tests/power/report.py $(if $(RUN),--run $(RUN))
+
 # Clock gating share, SLVT share and clock arrivals on the final database.
 # The fault case must fail every target and name each.
 check-targets: $(BUILD_DIR)/final.odb
