@@ -10,6 +10,9 @@ import re
 import subprocess
 import sys
 
+# The check's own readers and limits, imported without leaving a cache
+# in the source tree
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ratios
 
