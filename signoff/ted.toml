@@ -81,3 +81,55 @@ names  = ["apb_pwdata[7]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
           "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
           "apb_pwdata[31]"]
 reason = "no register has a writable field at these bits, so writes to them are ignored, as the interface specifies"
+
+# ---------------------------------------------------------------------------
+# Faults of the project's own checks
+# ---------------------------------------------------------------------------
+
+# Each command runs a check on the copy's build as the signoff-% rules of
+# the Makefile do, so no layout stage is made again.
+
+# Scan shift
+[[fault]]
+name    = "scan_shift_chains"
+build   = "python3 tests/cases/scan_shift_fault.py build/ted/final.v build/ted/scan_chains.rpt build/ted/final.v"
+command = "make check-scan-shift"
+says    = "scan-shift: 7 passed, 2 failed"
+needs   = ["build/ted/final.v", "build/ted/scan_chains.rpt"]
+
+# Four-state power-up
+[[fault]]
+name    = "four_state_reset"
+patch   = "tests/cases/four_state_fault.patch"
+command = "bash tests/four_state/run.sh"
+says    = "four-state: 0 passed, 1 failed"
+
+# Power ratios
+[[fault]]
+name    = "power_idle_activity"
+build   = "cp build/power/loads/workload/activity.vcd build/power/loads/idle/activity.vcd"
+command = "make -o build/ted/final.odb check-power"
+says    = "idle / workload: 100.0%, limit 12%  FAIL"
+needs   = ["build/ted/final.odb", "build/ted/final.v", "build/power/cells.v", "build/power/bench/Vpower",
+           "build/power/ted.spef", "build/power/loads/workload/activity.vcd",
+           "build/power/loads/tracking/activity.vcd", "build/power/loads/idle/activity.vcd"]
+release = true
+
+# Targets. The register spread at SS is open (signoff/pending, clock_tree),
+# so the check's exit status is left aside and the command passes on its
+# report with that one target failed and no other.
+[[fault]]
+name    = "targets_tree_and_cells"
+build   = "PLANT_DB=build/ted/final.odb PLANT_CASE=tests/cases/targets_fault.tcl openroad -no_init -no_splash -exit tests/cases/plant_fault.tcl"
+command = "rm -f build/ted/targets.rpt; make -o build/ted/final.odb check-targets || true; grep -q '^check_targets: [0-9]* passed' build/ted/targets.rpt && ! grep '^check_targets: FAIL' build/ted/targets.rpt | grep -v 'FAIL clk register spread, slow'"
+says    = "FAIL flops behind clock gates"
+needs   = ["build/ted/final.odb"]
+release = true
+
+# Floorplan
+[[fault]]
+name    = "floorplan_placement"
+build   = "PLANT_DB=build/ted/3_place.odb PLANT_CASE=tests/cases/floorplan_fault.tcl openroad -no_init -no_splash -exit tests/cases/plant_fault.tcl"
+command = "make -o build/ted/3_place.odb check-floorplan"
+says    = "FAIL u_mem_ay is MY, not R180"
+needs   = ["build/ted/3_place.odb"]
