@@ -73,6 +73,17 @@ def plain(name):
 # Power check
 # ------------------------------------------------------------------------------
 
+def read_window_rules(path):
+    text = read_text(path)
+    rules = {}
+    for name in ("SETTLE_CYCLES", "QUIET_CYCLES"):
+        match = re.search(rf"localparam int {name}\s*=\s*(\d+);", text)
+        if not match:
+            raise Failure(f"{path}: no {name}")
+        rules[name] = int(match.group(1))
+    return rules
+
+
 def read_power_check(power_dir, database):
     report_dir = os.path.join(power_dir, "report")
     summary = read_text(os.path.join(report_dir, "ratios.txt"))
@@ -232,7 +243,7 @@ def generator_commit():
     return f"commit {commit}" + (" with local changes" if changed else "")
 
 
-def write_report(args, loads, verdicts, parasitics, targets, gating):
+def write_report(args, window, loads, verdicts, parasitics, targets, gating):
     source = f"run {args.run}" if args.run else f"the build in {os.path.dirname(args.database)}"
     tag = f", run {args.run}" if args.run else ""
     digest = sha256(args.database)[:12]
@@ -274,8 +285,9 @@ def write_report(args, loads, verdicts, parasitics, targets, gating):
         "Each load is one run of the self-checking testbench on the final netlist in Verilator, with zero "
         "cell delays. The activity of a load is dumped over a window of the same number of ``clk`` cycles "
         "for every load, and the run ends when the window closes. The window of a load with traffic opens "
-        "64 cycles after the first ``sp_first`` of the run, and the idle window 64 cycles after the APB has "
-        "been quiet for 128 cycles. The next table gives the windows.")
+        f"{window['SETTLE_CYCLES']} cycles after the first ``sp_first`` of the run, and the idle window "
+        f"{window['SETTLE_CYCLES']} cycles after the APB has been quiet for {window['QUIET_CYCLES']} cycles. "
+        "The next table gives the windows.")
     rows = []
     for load in LOADS:
         row = loads[load]
@@ -380,7 +392,9 @@ def write_report(args, loads, verdicts, parasitics, targets, gating):
         f"and {slack(fast_setup_slack)} ps at FF (``{fast_setup_gate}``), and the worst hold slack is "
         f"{slack(hold_slack)} ps at FF (``{hold_gate}``) and {slack(slow_hold_slack)} ps at SS "
         f"(``{slow_hold_gate}``). "
-        + (f"{len(negative)} checks have negative slack." if negative else "No check has negative slack."))
+        + (f"{len(negative)} checks have negative slack." if negative else "No check has negative slack.")
+        + f" The enable path of ``{setup_gate}`` at SS starts at "
+        f"``{plain(slow[setup_gate]['setup_start'])}`` and passes {slow[setup_gate]['setup_cells']} cells.")
 
     lines += paragraph(
         "The next table gives the worst setup path into each enable at SS, with its startpoint, the number "
@@ -443,7 +457,8 @@ def main():
         loads, verdicts, parasitics = read_power_check(args.power, args.database)
         targets = read_targets(args.targets, args.database)
         gating = read_gating(args.gating, args.database, args.spef)
-        write_report(args, loads, verdicts, parasitics, targets, gating)
+        window = read_window_rules(os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_window.sv"))
+        write_report(args, window, loads, verdicts, parasitics, targets, gating)
     except Failure as failure:
         if os.path.exists(args.output):
             os.remove(args.output)
