@@ -263,9 +263,10 @@ check-targets-fault: $(BUILD_DIR)/final.odb
 # The whole sign-off run and the project's own checks on the final layout.
 # Every step runs whatever the steps before it gave, and the summary line
 # counts them. SIGNOFF OPEN exits 0 and counts as passed, so the verdict
-# line of the report is the figure to read.
+# line of the report is the figure to read. The sign-off command comes
+# last, since its faults check copies what the project's checks built.
 SIGNOFF_DIR   := build/signoff/ted
-SIGNOFF_STEPS  = command $(LATE_CHECKS) $(EARLY_CHECKS)
+SIGNOFF_STEPS  = $(LATE_CHECKS) $(EARLY_CHECKS) command
 
 signoff: views
 	@passed=0; failed=0; \

@@ -58,6 +58,27 @@ foreach {pin net} $sram_clocks {
 }
 
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Root gate
+# ---------------------------------------------------------------------------
+
+# The tree builder hangs the root gate on a leaf of the port's own tree,
+# three buffers below the port, and pads that tree's other loads (free
+# registers and capture gates) with delay buffers to the depth of the
+# gated core below it (run 11). The gate is moved onto the root buffer's
+# output, two levels up, and the branch balance below trims the padding.
+set root_gate [$block findInst u_ctrl.u_root_gate.u_icg]
+foreach load [loads_of [[$block findBTerm clk] getNet]] {
+  if {[string match clkbuf_* [$load getName]]} {
+    set root_buffer $load
+  }
+}
+set root_net [[$root_buffer findITerm Y] getNet]
+set root_pin [$root_gate findITerm CLK]
+puts "root gate: from [[$root_pin getNet] getName] to [$root_net getName]"
+$root_pin disconnect
+$root_pin connect $root_net
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -68,7 +89,10 @@ estimate_parasitics -placement
 # chains of delay buffers, up to the insertion delay that it estimates
 # below the gates. Its estimate runs high at every gate, so that the free
 # registers came last. Each chain gives up as many buffers as its registers
-# lead the rest of the registers below the chain's input, rounded.
+# lead the rest of the registers below the chain's input, rounded. A chain
+# above every clock gate, in the port's own tree, is held to the mean of
+# all the clock's registers instead, since the gated core no longer lies
+# below its input once the root gate has moved up.
 proc is_delay {inst} {
   expr {$inst ne "" && [string match delaybuf_* [$inst getName]]}
 }
@@ -94,13 +118,30 @@ proc chain_members {head} {
   }
 }
 
+proc above_gates {inst} {
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver eq ""} {
+      return 1
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 proc balance_branches {corner} {
   set heads [dict create]
   set net_sum [dict create]
   set head_sum [dict create]
+  set head_clock [dict create]
+  set clock_sum [dict create]
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
       set latency [expr {[dict get $corners $corner] * 1e12}]
+      dict lappend clock_sum $clock $latency
       set net [[sta::sta_to_db_pin $pin] getNet]
       set seen {}
       for {set depth 0} {$depth < 200} {incr depth} {
@@ -118,6 +159,7 @@ proc balance_branches {corner} {
           if {$head ni $seen} {
             lappend seen $head
             dict lappend head_sum [$head getName] $latency
+            dict set head_clock [$head getName] $clock
           }
         }
         if {[string match ICG* [[$driver getMaster] getName]]} {
@@ -139,11 +181,15 @@ proc balance_branches {corner} {
     set own [dict get $head_sum [$head getName]]
     set all [dict get $net_sum [$input getName]]
     set others [expr {[llength $all] - [llength $own]}]
-    if {$others == 0} {
+    set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    if {[above_gates $head]} {
+      set every [dict get $clock_sum [dict get $head_clock [$head getName]]]
+      set other_mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+    } elseif {$others > 0} {
+      set other_mean [expr {([tcl::mathop::+ {*}$all] - [tcl::mathop::+ {*}$own]) / $others}]
+    } else {
       continue
     }
-    set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
-    set other_mean [expr {([tcl::mathop::+ {*}$all] - [tcl::mathop::+ {*}$own]) / $others}]
     set step [expr {([pin_latency [[lindex $members end] getName]/Y $corner] \
       - [pin_latency [$head getName]/A $corner]) / [llength $members]}]
     set count [expr {min([llength $members], max(0, round(($own_mean - $other_mean) / $step)))}]
@@ -183,22 +229,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # Long leaf nets
 # ---------------------------------------------------------------------------
 
-# Run 10 gave 71 ps of clock slew at TT, against 60 ps, on 11 capture
-# registers whose leaf net spanned 9 by 57 um. A leaf net whose registers
-# span more than 40 um (half the perimeter of their box) is split along
-# its long side: a copy of its buffer, on the same input and so at the
-# same depth, drives the half of the registers farther from the buffer,
-# from their centre.
 proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc split_long_leaves {limit} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set split 0
-  foreach net [$block getNets] {
+# Clock nets driven by a buffer whose loads are registers only, the tree
+# builder's dummy loads aside, each as net, driver and register pins
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
@@ -209,20 +249,46 @@ proc split_long_leaves {limit} {
     set sinks {}
     set registers 1
     foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} {
+      if {![$pin isInputSignal] || [string match clkload* [[$pin getInst] getName]]} {
         continue
       }
       set master [[[$pin getInst] getMaster] getName]
-      if {[string match clkload* [[$pin getInst] getName]]} {
-        continue
-      }
       if {![string match SDF* $master] && ![string match DFF* $master]} {
         set registers 0
         break
       }
       lappend sinks $pin
     }
-    if {!$registers || [llength $sinks] < 4} {
+    if {$registers && [llength $sinks] > 0} {
+      lappend leaves $net $driver $sinks
+    }
+  }
+  return $leaves
+}
+
+proc sink_centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $sinks {
+    lassign [inst_centre [$pin getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+}
+
+# Run 10 gave 71 ps of clock slew at TT, against 60 ps, on 11 capture
+# registers whose leaf net spanned 9 by 57 um. A leaf net whose registers
+# span more than 40 um (half the perimeter of their box) is split along
+# its long side: a copy of its buffer, on the same input and so at the
+# same depth, drives the half of the registers farther from the buffer,
+# from their centre.
+proc split_long_leaves {limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set split 0
+  foreach {net driver sinks} [leaf_nets] {
+    if {[llength $sinks] < 4} {
       continue
     }
     set xs {}
@@ -246,16 +312,9 @@ proc split_long_leaves {limit} {
     }
     set keyed [lsort -real -index 0 $keyed]
     set far [lmap entry [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $entry 1}]
-    set sum_x 0
-    set sum_y 0
-    foreach pin $far {
-      lassign [inst_centre [$pin getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
     set name "[$driver getName]_split"
     set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setLocation {*}[sink_centre $far]
     $copy setPlacementStatus PLACED
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
@@ -273,7 +332,54 @@ proc split_long_leaves {limit} {
   return $split
 }
 
+# Run 11 gave 143 ps of clock slew at TT on three leaf nets of the first
+# capture gate. Their registers lay within 20 um of each other, but their
+# buffers stood on the tree builder's H-tree taps, up to 56 um away. Every
+# leaf buffer further than the limit from the centre of its registers is
+# moved there, so that the long wire is the one above it, which has few
+# loads and is routed on M4 to M7.
+proc centre_leaf_buffers {limit} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved {}
+  foreach {net driver sinks} [leaf_nets] {
+    lassign [sink_centre $sinks] x y
+    lassign [inst_centre $driver] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit * $micron} {
+      continue
+    }
+    set master [$driver getMaster]
+    $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    lappend moved $driver
+  }
+  return $moved
+}
+
+# Widest leaf net, its buffer included, in um
+proc widest_leaf {} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set widest 0
+  set widest_net ""
+  foreach {net driver sinks} [leaf_nets] {
+    lassign [inst_centre $driver] x y
+    set xs [list $x]
+    set ys [list $y]
+    foreach pin $sinks {
+      lassign [inst_centre [$pin getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$size > $widest} {
+      set widest $size
+      set widest_net [$net getName]
+    }
+  }
+  list [expr {double($widest) / $micron}] $widest_net
+}
+
 set leaves_split [split_long_leaves 40]
+set leaves_centred [llength [centre_leaf_buffers 10]]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -378,6 +484,23 @@ set cells_hold [count_cells]
 # legalizer may look further than its default for a free site.
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring
+
+# A leaf buffer that the legalizer moved away from its registers goes back
+# to their centre, and only the moved buffers are legalized again.
+set recentred [centre_leaf_buffers 10]
+if {[llength $recentred] > 0} {
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {$inst ni $recentred && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set statuses [$inst getName] PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {1000 200}
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+}
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
@@ -413,32 +536,87 @@ proc latency_range {clock corner} {
   list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
-set channel [open $build/cts.rpt w]
-puts $channel [format "%-32s %10d" "cells after placement" $cells_placed]
-puts $channel [format "%-32s %10d" "clock tree cells" [expr {$cells_tree - $cells_placed}]]
-puts $channel [format "%-32s %10d" "setup repair cells" [expr {$cells_setup - $cells_tree}]]
-puts $channel [format "%-32s %10d" "skew and second repair cells" [expr {$cells_skew - $cells_setup}]]
-puts $channel [format "%-32s %10d" "hold buffers" [expr {$cells_hold - $cells_skew}]]
-puts $channel [format "%-32s %10d" "cells (no taps)" [count_cells]]
-puts $channel [format "%-32s %10d" "delay buffers removed" $delay_removed]
-puts $channel [format "%-32s %10d" "SRAM clock buffers" $sram_buffers]
-puts $channel [format "%-32s %10d" "long leaf nets split" $leaves_split]
-puts $channel [format "%-32s %10d" "useful-skew gate moves up" $skew_hoists]
-puts $channel [format "%-32s %10d" "useful-skew buffers" $skew_buffers]
-lassign [latency_range clk slow] earliest latest
-puts $channel [format "%-32s %10.1f" "clk earliest register, slow (ps)" $earliest]
-puts $channel [format "%-32s %10.1f" "clk mean arrival, slow (ps)" [mean_clock_arrival clk slow]]
-puts $channel [format "%-32s %10.1f" "clk latest register, slow (ps)" $latest]
-puts $channel [format "%-32s %10.1f" "clk mean arrival, fast (ps)" [mean_clock_arrival clk fast]]
-puts $channel [format "%-32s %10.1f" "pclk mean arrival, slow (ps)" [mean_clock_arrival pclk slow]]
-puts $channel [format "%-32s %10.1f" "WNS after tree (ps)" $wns_tree]
-puts $channel [format "%-32s %10.1f" "TNS after tree (ps)" $tns_tree]
-puts $channel [format "%-32s %10.1f" "hold after tree (ps)" $hold_tree]
-puts $channel [format "%-32s %10.1f" "WNS, slow (ps)" [slack max slow]]
-puts $channel [format "%-32s %10.1f" "TNS (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $channel [format "%-32s %10.1f" "worst hold, slow (ps)" [slack min slow]]
-puts $channel [format "%-32s %10.1f" "worst hold, fast (ps)" [slack min fast]]
+# Registers of the balanced tree and of each gate that useful skew moved,
+# with their arrivals
+proc skew_groups {moved corner} {
+  set group_of [dict create]
+  foreach gate $moved {
+    foreach register [leaf_registers [[ord::get_db_block] findInst $gate]] {
+      dict set group_of $register $gate
+    }
+  }
+  set groups [dict create balanced {}]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    set group balanced
+    if {[dict exists $group_of [$inst getName]]} {
+      set group [dict get $group_of [$inst getName]]
+    }
+    dict lappend groups $group [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return $groups
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set groups [skew_groups $skew_moved slow]
+set balanced_mean [mean [dict get $groups balanced]]
+set channel [open $build/skew_groups.rpt w]
+puts $channel "# gate, registers below it, planned offset at SS from the balanced mean (ps)"
+foreach gate $skew_moved {
+  set times [dict get $groups $gate]
+  puts $channel [format "%-40s %6d %8.1f" $gate [llength $times] [expr {[mean $times] - $balanced_mean}]]
+}
 close $channel
+
+set leaf_slew 0.0
+foreach {net driver sinks} [leaf_nets] {
+  foreach pin $sinks {
+    set slew [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slew_max]
+    if {$slew > $leaf_slew} {
+      set leaf_slew $slew
+    }
+  }
+}
+lassign [widest_leaf] widest widest_net
+
+set channel [open $build/cts.rpt w]
+puts $channel [format "%-38s %10d" "cells after placement" $cells_placed]
+puts $channel [format "%-38s %10d" "clock tree cells" [expr {$cells_tree - $cells_placed}]]
+puts $channel [format "%-38s %10d" "setup repair cells" [expr {$cells_setup - $cells_tree}]]
+puts $channel [format "%-38s %10d" "skew and second repair cells" [expr {$cells_skew - $cells_setup}]]
+puts $channel [format "%-38s %10d" "hold buffers" [expr {$cells_hold - $cells_skew}]]
+puts $channel [format "%-38s %10d" "cells (no taps)" [count_cells]]
+puts $channel [format "%-38s %10d" "delay buffers removed" $delay_removed]
+puts $channel [format "%-38s %10d" "SRAM clock buffers" $sram_buffers]
+puts $channel [format "%-38s %10d" "long leaf nets split" $leaves_split]
+puts $channel [format "%-38s %10d" "leaf buffers centred" $leaves_centred]
+puts $channel [format "%-38s %10d" "leaf buffers centred again" [llength $recentred]]
+puts $channel [format "%-38s %10.1f" "widest leaf net (um)" $widest]
+puts $channel [format "%-38s %10.1f" "worst register clock slew, slow (ps)" $leaf_slew]
+puts $channel [format "%-38s %10d" "useful-skew gate moves up" $skew_hoists]
+puts $channel [format "%-38s %10d" "useful-skew buffers" $skew_buffers]
+lassign [latency_range clk slow] earliest latest
+puts $channel [format "%-38s %10.1f" "clk earliest register, slow (ps)" $earliest]
+puts $channel [format "%-38s %10.1f" "clk mean arrival, slow (ps)" [mean_clock_arrival clk slow]]
+puts $channel [format "%-38s %10.1f" "clk latest register, slow (ps)" $latest]
+puts $channel [format "%-38s %10.1f" "clk mean arrival, fast (ps)" [mean_clock_arrival clk fast]]
+puts $channel [format "%-38s %10.1f" "pclk mean arrival, slow (ps)" [mean_clock_arrival pclk slow]]
+puts $channel [format "%-38s %10.1f" "WNS after tree (ps)" $wns_tree]
+puts $channel [format "%-38s %10.1f" "TNS after tree (ps)" $tns_tree]
+puts $channel [format "%-38s %10.1f" "hold after tree (ps)" $hold_tree]
+puts $channel [format "%-38s %10.1f" "WNS, slow (ps)" [slack max slow]]
+puts $channel [format "%-38s %10.1f" "TNS (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $channel [format "%-38s %10.1f" "worst hold, slow (ps)" [slack min slow]]
+puts $channel [format "%-38s %10.1f" "worst hold, fast (ps)" [slack min fast]]
+close $channel
+puts "widest leaf net: $widest_net"
 
 # Supplies of the cells that this stage added
 global_connect

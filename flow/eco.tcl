@@ -183,7 +183,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+
+# The repair reads the routed parasitics, but the reroute below moves
+# every wire again, which took one pin from under 0.288 ns to 0.323 ns
+# against the 0.32 ns limit at SS (run 11). The margin covers that step.
+repair_design -slew_margin 20 -cap_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 set repaired [figures]

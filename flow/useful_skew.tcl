@@ -173,6 +173,7 @@ set skew_max     4
 set skew_hoists  0
 set skew_buffers 0
 set skew_log     {}
+set skew_moved   {}
 
 # Launch side first: the gates move earlier
 foreach {gate registers} [leaf_gates] {
@@ -205,6 +206,9 @@ foreach {gate registers} [leaf_gates] {
     }
   }
   incr skew_hoists $moved
+  if {$moved > 0} {
+    lappend skew_moved $name
+  }
 }
 
 # Capture side: the gates move later
@@ -231,6 +235,9 @@ foreach {gate registers} [leaf_gates] {
   lappend skew_log [format "skew %-36s %4d registers %d buffers later: capture %7.1f launch %7.1f ps" \
     $name [llength $registers] $added $capture $launch]
   incr skew_buffers $added
+  if {$added > 0} {
+    lappend skew_moved $name
+  }
 }
 foreach line $skew_log {
   puts $line

@@ -119,15 +119,13 @@ needs   = ["build/ted/final.odb", "build/ted/final.v", "build/power/cells.v", "b
            "build/power/loads/tracking/activity.vcd", "build/power/loads/idle/activity.vcd"]
 release = true
 
-# Targets. The register spread at SS is open (signoff/pending, clock_tree),
-# so the check's exit status is left aside and the command passes on its
-# report with that one target failed and no other.
+# Targets
 [[fault]]
 name    = "targets_tree_and_cells"
 build   = "PLANT_DB=build/ted/final.odb PLANT_CASE=tests/cases/targets_fault.tcl openroad -no_init -no_splash -exit tests/cases/plant_fault.tcl"
-command = "rm -f build/ted/targets.rpt; make -o build/ted/final.odb check-targets || true; grep -q '^check_targets: [0-9]* passed' build/ted/targets.rpt && ! grep '^check_targets: FAIL' build/ted/targets.rpt | grep -v 'FAIL clk register spread, slow'"
+command = "make -o build/ted/final.odb check-targets"
 says    = "FAIL flops behind clock gates"
-needs   = ["build/ted/final.odb"]
+needs   = ["build/ted/final.odb", "build/ted/skew_groups.rpt"]
 release = true
 
 # Floorplan
