@@ -22,7 +22,7 @@ RTL := $(shell printf '%s\n' 'package require json' \
   'puts [join [dict get [json::json2dict [read $$channel]] files]]' | tclsh)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place scan cts global-route route eco final gds views picture early check-floorplan check-floorplan-fault check-scan-shift check-scan-shift-fault check-targets check-targets-fault check-power check-power-fault signoff clean FORCE
+.PHONY: synth floorplan pdn place scan cts global-route route eco final gds views picture early check-floorplan check-floorplan-fault check-scan-shift check-scan-shift-fault check-targets check-targets-fault check-power check-power-fault breakdown signoff clean FORCE
 .PHONY: ci ci-model ci-signoff ci-four-state ci-four-state-fault ci-place ci-early ci-floorplan ci-floorplan-fault
 
 # ---------------------------------------------------------------------------
@@ -232,6 +232,20 @@ check-targets-fault: $(BUILD_DIR)/final.odb
 	grep "FAIL u_ring.u_mem_by.u_ram off clk mean, slow" $(BUILD_DIR)/check_targets_fault.log
 
 # ---------------------------------------------------------------------------
+# Cell breakdown
+# ---------------------------------------------------------------------------
+
+# Final cells by origin and repair step, from the final and stage databases
+# and the stage reports. A build whose placement report lacks the repair
+# classes can take them from another placement run of the same inputs
+# (PLACE_REPORT), which the breakdown then names.
+PLACE_REPORT ?= $(BUILD_DIR)/place.rpt
+
+breakdown: $(BUILD_DIR)/final.odb
+	PLACE_REPORT=$(PLACE_REPORT) $(OPENROAD) flow/cell_breakdown.tcl
+	test -s $(BUILD_DIR)/cell_breakdown.rpt
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
@@ -242,7 +256,7 @@ check-targets-fault: $(BUILD_DIR)/final.odb
 SIGNOFF_DIR   := build/signoff/ted
 SIGNOFF_STEPS  = command $(LATE_CHECKS) $(EARLY_CHECKS)
 
-signoff: views
+signoff: views breakdown
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \

@@ -21,10 +21,93 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
 # ---------------------------------------------------------------------------
+# Cell accounting
+# ---------------------------------------------------------------------------
+
+# The steps below only read the design. They give the count of cells that
+# each step adds, and the violation that brought each repair buffer.
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return $names
+}
+
+proc name_changes {before after} {
+  set added 0
+  set removed 0
+  foreach name [dict keys $after] {
+    if {![dict exists $before $name]} {
+      incr added
+    }
+  }
+  foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+      incr removed
+    }
+  }
+  list $added $removed
+}
+
+proc driver_key {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+  }
+  foreach port [$net getBTerms] {
+    return [$port getName]
+  }
+  return ""
+}
+
+# Nets of the pins that a check lists as violated, by their driver
+proc violating_drivers {check} {
+  set file $::build/place_checks.tmp
+  report_check_types $check -violators -max_count 1000000 > $file
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  file delete $file
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  set seen [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+      continue
+    }
+    # The database escapes brackets in instance names, not in pin names
+    set slash [string last / $name]
+    set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set pin [$block findITerm $inst_name/[string range $name [expr {$slash + 1}] end]]
+    if {$pin eq "NULL"} {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} {
+        error "place: $check lists $name, which is neither a pin nor a port"
+      }
+      set net [$port getNet]
+    } else {
+      set net [$pin getNet]
+    }
+    if {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+      dict set seen [$net getName] 1
+      dict set drivers [driver_key $net] 1
+    }
+  }
+  return $drivers
+}
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
+set names_synthesis [cell_names]
 global_placement -timing_driven -density 0.60
+set names_placed [cell_names]
 
 # ---------------------------------------------------------------------------
 # Ports and electrical repair
@@ -32,7 +115,58 @@ global_placement -timing_driven -density 0.60
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+set names_ports [cell_names]
+
+# No fanout limit is set, so that class stays empty unless one is added
+set over_fanout [violating_drivers -max_fanout]
+set over_capacitance [violating_drivers -max_capacitance]
+set over_slew [violating_drivers -max_slew]
+
 repair_design
+
+# Each new buffer is traced back through the other new buffers to the
+# driver it was inserted for, and counted in the first class that the
+# driver's net broke: fanout, then capacitance, then slew.
+set repair_class [dict create fanout 0 capacitance 0 slew 0 other 0]
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"
+      || [dict exists $names_ports [$inst getName]]} {
+    continue
+  }
+  set driver ""
+  set current $inst
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set input ""
+    foreach pin [$current getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set input [$pin getNet]
+        break
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set driver [driver_key $input]
+    set upstream [lindex [split $driver /] 0]
+    set upstream_inst [$block findInst $upstream]
+    if {$upstream_inst eq "NULL" || [dict exists $names_ports $upstream]
+        || [[$upstream_inst getMaster] isBlock]} {
+      break
+    }
+    set current $upstream_inst
+  }
+  set class other
+  foreach {name checked} [list fanout $over_fanout capacitance $over_capacitance slew $over_slew] {
+    if {[dict exists $checked $driver]} {
+      set class $name
+      break
+    }
+  }
+  dict incr repair_class $class
+}
+set names_repaired [cell_names]
 
 # ---------------------------------------------------------------------------
 # Detailed placement
@@ -59,6 +193,7 @@ repair_timing -setup -setup_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+set names_timing [cell_names]
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -114,6 +249,20 @@ puts $channel [format "%-28s %10.1f" "TNS before repair (ps)" $tns_placed]
 puts $channel [format "%-28s %10.1f" "WNS after repair (ps)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $channel [format "%-28s %10.1f" "TNS after repair (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $channel [format "%-28s %10.1f" "worst hold slack (ps)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $channel [format "%-28s %10d" "cells before placement" [dict size $names_synthesis]]
+lassign [name_changes $names_synthesis $names_placed] added removed
+puts $channel [format "%-28s %10d" "global placement added" $added]
+puts $channel [format "%-28s %10d" "global placement removed" $removed]
+puts $channel [format "%-28s %10d" "port buffers" [lindex [name_changes $names_placed $names_ports] 0]]
+puts $channel [format "%-28s %10d" "nets over max fanout" [dict size $over_fanout]]
+puts $channel [format "%-28s %10d" "nets over max capacitance" [dict size $over_capacitance]]
+puts $channel [format "%-28s %10d" "nets over max slew" [dict size $over_slew]]
+foreach class {fanout capacitance slew other} {
+  puts $channel [format "%-28s %10d" "repair buffers, $class" [dict get $repair_class $class]]
+}
+lassign [name_changes $names_repaired $names_timing] added removed
+puts $channel [format "%-28s %10d" "timing repair added" $added]
+puts $channel [format "%-28s %10d" "timing repair removed" $removed]
 close $channel
 
 # Supplies of the buffers that placement and repair added
