@@ -861,25 +861,133 @@ out. Each further lane adds about 4,700 cells.
 12.2 Placed count and LANES
 ---------------------------
 
-Placement adds cells that synthesis does not count, as the next table shows.
+The planned size of the block is about 70,500 placed cells at ``LANES`` = 4,
+which is the count of run 11 (70,490 cells without taps, fillers and the four
+SRAMs). It replaces the first plan of about 50,000 cells, which took 42,000 to
+45,000 synthesized cells and about 9,000 cells added by the layout. Run 11
+synthesized 51,602 cells, and its layout removed 888 of them and added 19,776.
+The next table gives the origin of every cell of run 11's final database, as
+``make breakdown`` counts it from the stage databases and reports.
 
-.. table:: Cells added by placement
+.. table:: Placed cells by origin, run 11
 
-   ===================================================  =========
-   Cells                                                Estimate
-   ===================================================  =========
-   SRAM hold buffers (about 5 on each of 1,056 inputs)  5,300
-   Scan shift hold buffers                              2,000
-   Port buffers, clock tree and repair                  1,700
-   **Total**                                            **9,000**
-   ===================================================  =========
+   ===============  ==============================================  ==========
+   Stage            Cells                                           Count
+   ===============  ==============================================  ==========
+   Synthesis        Synthesized cells kept                          50,714
+   Placement        Buffers kept by timing-driven global placement  10,127
+   Placement        Port buffers                                    572
+   Placement        Slew repair                                     137
+   Placement        Setup repair (193 buffers, 10 clones)           203
+   Scan stitching   ``scan_en`` tree and its repair                 395
+   Scan stitching   Scan input buffers                              9
+   Clock stage      Tree buffers                                    1,319
+   Clock stage      Dummy loads of the tree builder                 875
+   Clock stage      Latency (95), SRAM clock (10), leaf split (12)  122
+                    and useful-skew (5) buffers
+   Clock stage      Setup repair (437 buffers, 9 clones)            446
+   Clock stage      Hold repair                                     4,994
+   Global route     Slew (49), setup (91) and hold (86) repair      226
+   ECO              Hold repair                                     351
+   **Total**                                                        **70,490**
+   ===============  ==============================================  ==========
 
-The SRAM inputs need about 50 ps of hold at all corners. ``LANES`` is chosen
-from 4, 5 and 6 as the value whose projected placed count (synthesized cells
-plus about 9,000) is nearest to 50,000. With the estimate above, four lanes
-project to 51,000 to 54,000 cells, five to about 56,000 to 59,000 and six to
-about 60,000 to 63,000. The first placement confirms the choice, and both
-counts are recorded in runs/.
+Synthesis gave 51,602 cells, against the 42,000 to 45,000 of section 12.1. The
+layout removed 21 tie cells at scan insertion and 867 synthesized buffers,
+whose nets placement buffered again.
+
+Global placement is timing-driven. At each of its two timing steps the placer
+repairs slew, capacitance and long wires, then rebuffers every driver for
+timing, and it keeps the result. Its first repair found 1,072 nets over the
+slew limit, 105 over the capacitance limit and 44 long wires, and inserted
+2,848 buffers, which the rebuffering then rebuilt. The 10,127 buffers that
+remain therefore have no single cause. Of them, 6,625 lie on nets of two to
+four loads and 49 on nets of more than 64 loads.
+
+The repair after global placement reported 72 nets over the slew limit and
+none over the capacitance limit, and no long wire. All of its 137 buffers are
+therefore slew buffers, 130 of them on the SRAM write data. The timing check
+listed 54 of those nets before the repair, which put 105 buffers on them and
+32 on nets that only its own estimate found over the limit. No fanout limit is
+set. This split comes from a placement of run 11's inputs with the placement
+stage's counting, which gave the same 137 repair buffers and 572 port buffers
+as run 11, whose own placement predates the counting. The ``scan_en`` tree
+reaches all 9,664 scan-enable pins of flops and clock gates.
+
+Hold repair added 5,431 buffers in three steps. The next table gives them by
+the endpoints behind each buffer, traced through the buffers that follow it
+and up to four logic cells.
+
+.. table:: Hold buffers by endpoint, run 11
+
+   ===================================  ===========  ============  =====  =====
+   Endpoint                             Clock stage  Global route  ECO    Total
+   ===================================  ===========  ============  =====  =====
+   SRAM inputs, nearly all write data   2,885        3             3      2,891
+   Capture registers, from ``sp_data``  1,854        60            66     1,980
+   Other register data inputs           98           2             11     111
+   Scan inputs (shift paths)            111          18            264    393
+   Several of the above                 46           3             7      56
+   **Total**                            4,994        86            351    5,431
+   ===================================  ===========  ============  =====  =====
+
+The write data into the SRAMs leaves the capture registers through one gate
+and takes about 5.6 buffers a bit. The SRAM asks 50 ps of hold, and the flow
+asks 20 ps more at the SRAM clock pins (section 8.6). This hold is repaired at
+the clock stage on estimated wires. Once routed, the write-data inputs keep a
+median hold slack of 77 ps in the flow's mode (10% of them under 45 ps), while
+a hold buffer adds about 12 to 28 ps at FF. The capture registers take about
+3.9 buffers a bit on their own inputs, because ``sp_*`` is budgeted with a
+minimum input delay of 0 ps at the mean register arrival. A capture register's
+hold time (about 11 ps at FF), the hold uncertainty and the late arrival of
+its clock under the 5% derate therefore all fall on the short path from the
+pin. The first plan expected 5,300 buffers at the SRAM inputs, 2,000 on shift
+paths and none on the spectrum inputs. Of the 393 on shift paths, 219 were
+added by the ECO in the fetch's read buffers, which sit behind 24 entry gates.
+
+The first plan chose ``LANES`` from 4, 5 and 6 as the value whose projected
+placed count (synthesized cells plus about 9,000) lies nearest 50,000. Four
+lanes is also the smallest value that sustains one 64-pair spectrum every 16
+cycles (section 13), so the corrected size leaves the choice as it is. Each
+further lane adds about 4,700 synthesized cells with the buffers that come
+with them. The design is neither padded nor cut to meet the first plan.
+
+The next table lists buffers that a change at their cause would remove, as
+area recovery for a later release. No change is made in this release, and none
+has been tried. Each estimate is the count that run 11 gives the cause, so it
+is an upper bound.
+
+.. table:: Area recovery for a later release
+
+   =============================  ====================================  ========
+   Buffers                        Change at their cause                 Estimate
+   =============================  ====================================  ========
+   Kept by timing-driven global   Global placement with virtual         7,300
+   placement                      repair, so that the repair after
+                                  placement buffers only what the
+                                  placed design needs
+   Hold on the capture            A minimum input delay on ``sp_*``     1,980
+   registers' inputs              that the sender guarantees, in the
+                                  interface
+   Hold on the SRAM write data    Hold at the SRAM inputs repaired on   1,600
+                                  routed parasitics in place of the
+                                  clock stage
+   Dummy loads of the clock tree  Tree built without dummy loads        875
+   Hold on scan shift paths       Chains reordered by the built tree's  393
+                                  leaf buffers after the clock stage
+   =============================  ====================================  ========
+
+The first change keeps the placer's repair virtual
+(``-keep_resize_below_overflow 0``). Its estimate is the 10,127 buffers less
+the 2,848 that the placer's first electrical repair inserted, which the repair
+after placement would need again. On the capture registers' inputs each 12 ps
+of guaranteed input delay removes about one buffer a bit, about 500 cells. The
+SRAM estimate removes, from run 11's routed layout, every hold buffer that can
+go at 20 ps a buffer while each SRAM input keeps 5 ps of hold slack. A
+tree without dummy loads may cost skew, which has not been measured. Register
+duplication in the RTL would recover little. Apart from ``scan_en``, which
+needs its tree in any chain order, no net takes more than 14 buffers in any
+step of run 11.
 
 12.3 Threshold voltages
 -----------------------
@@ -929,9 +1037,9 @@ listed below, with estimates before placement.
 The next table gives the figures of the first synthesis and placement (run
 01) and of the current RTL (run 04), both at ``LANES`` = 4, which is the
 smallest value that sustains one 64-pair spectrum every 16 cycles. Both
-projections lie far over 50,000 placed cells, so ``LANES`` = 4 is the value
-nearest the target. The run records in runs/ give the causes and the changes
-between the runs.
+projections lie far over the 50,000 placed cells of the first plan, so
+``LANES`` = 4 is the value nearest it. The run records in runs/ give the
+causes and the changes between the runs.
 
 .. table:: Measured figures, LANES = 4
 
@@ -950,11 +1058,12 @@ between the runs.
 
 The first routed layout (run 09) holds 68,408 cells with a cell area of
 10,287 um2. It contains 2,373 clock tree cells and about 3,450 hold buffers,
-against the 2,000 shift-path buffers and 5,300 SRAM input buffers that
-section 12.2 foresaw. Run 11, the first to meet setup and hold, holds
+against the 2,000 shift-path buffers and 5,300 SRAM input buffers that the
+first plan of section 12.2 foresaw. Run 11, the first to meet setup and hold, holds
 70,490 cells with a cell area of 10,457 um2, of which 2,311 are clock tree
-cells and 5,345 hold buffers (4,994 after the tree, with the SRAM inputs'
-extra margin of section 8.6, and 351 in the ECO).
+cells and 5,431 hold buffers (4,994 after the tree, with the SRAM inputs'
+extra margin of section 8.6, 86 after global routing and 351 in the ECO).
+Section 12.2 gives all of its cells by origin.
 
 14 Verification
 ===============

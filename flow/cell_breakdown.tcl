@@ -308,9 +308,17 @@ foreach class {fanout capacitance slew} {
   lappend class_nets $class [report_value $place_report "nets over max $class"]
 }
 set repair_total [tcl::mathop::+ {*}[dict values $repair_classes]]
+set other_ports [report_value $place_report "port buffers"]
 set same_run [expr {[file normalize $place_report] eq [file normalize $build/place.rpt]}]
-if {$same_run && $repair_total != [count $added 3_place.electrical]} {
-  fail "$place_report gives $repair_total repair buffers, the database [count $added 3_place.electrical]"
+if {$same_run} {
+  expect "placement repair buffers" [count $added 3_place.electrical] $repair_total
+  expect "port buffers" [count $added 3_place.port] $other_ports
+  expect "placement setup repair cells" \
+    [expr {[count $added 3_place.rebuffer] + [count $added 3_place.clone]}] \
+    [report_value $place_report "timing repair added"]
+  if {[llength $mismatches] > 0} {
+    fail "the databases and $place_report disagree: [join $mismatches {; }]"
+  }
 }
 
 # Violations that global placement's own repair found, and those that
@@ -576,7 +584,8 @@ lappend lines "Placement repair_design by the class of the net it was put on"
 lappend lines "(first of fanout, capacitance, slew), from $place_report"
 if {!$same_run} {
   lappend lines "This is a separate placement run of the same inputs, not the run of the"
-  lappend lines "final database, which has [count $added 3_place.electrical] such buffers."
+  lappend lines "final database. It gave $repair_total repair buffers and $other_ports port buffers,"
+  lappend lines "the final database's run [count $added 3_place.electrical] and [count $added 3_place.port]."
 }
 lappend lines [format "%-40s %8s %8s %8s" class "nets" "nets" buffers]
 lappend lines [format "%-40s %8s %8s" "" "checked" "repair"]
