@@ -552,7 +552,7 @@ dict for {step number} $kept {
 }
 
 set lines {}
-lappend lines "Cell breakdown of [file normalize $build/final.odb]"
+lappend lines "Cell breakdown of $build/final.odb"
 lappend lines "Cells exclude taps, fillers, decaps and the SRAMs, as in final.rpt."
 lappend lines ""
 lappend lines [format "%-56s %8s %8s" origin added final]
