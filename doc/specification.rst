@@ -898,25 +898,25 @@ whose nets placement buffered again.
 
 Global placement is timing-driven. At each of its two timing steps the placer
 repairs slew, capacitance and long wires, then rebuffers every driver for
-timing, and it keeps the result. Its first repair found 1,072 nets over the
-slew limit, 105 over the capacitance limit and 44 long wires, and inserted
-2,848 buffers, which the rebuffering then rebuilt. The 10,127 buffers that
-remain therefore have no single cause. Of them, 6,625 lie on nets of two to
-four loads and 49 on nets of more than 64 loads.
+timing, and it keeps the result. In run 11 its first repair found 1,072 nets
+over the slew limit, 105 over the capacitance limit and 44 long wires, and
+inserted 2,848 buffers, which the rebuffering then rebuilt. The 10,127 buffers
+that remain therefore have no single cause. Of them, 6,625 lie on nets of two
+to four loads and 49 on nets of more than 64 loads.
 
-The repair after global placement reported 72 nets over the slew limit and
-none over the capacitance limit, and no long wire. All of its 137 buffers are
-therefore slew buffers, 130 of them on the SRAM write data. The timing check
-listed 54 of those nets before the repair, which put 105 buffers on them and
-32 on nets that only its own estimate found over the limit. No fanout limit is
-set. This split comes from a placement of run 11's inputs with the placement
-stage's counting, which gave the same 137 repair buffers and 572 port buffers
-as run 11, whose own placement predates the counting. The ``scan_en`` tree
-reaches all 9,664 scan-enable pins of flops and clock gates.
+In run 11 the repair after global placement reported 72 nets over the slew
+limit and none over the capacitance limit, and no long wire. All of its 137
+buffers are therefore slew buffers, 130 of them on the SRAM write data. Before
+the repair the timing check listed 54 nets over the limit, and the repair put
+105 buffers on them and 32 on nets that only its own estimate found over it. No
+fanout limit is set. This split comes from a placement of run 11's inputs with
+the placement stage's counting, which gave the same 137 repair buffers and 572
+port buffers as run 11, whose own placement predates the counting. The
+``scan_en`` tree reaches all 9,664 scan-enable pins of flops and clock gates.
 
-Hold repair added 5,431 buffers in three steps. The next table gives them by
-the endpoints behind each buffer, traced through the buffers that follow it
-and up to four logic cells.
+Hold repair added 5,431 buffers in three steps of run 11. The next table gives
+them by the endpoints behind each buffer, traced through the buffers that
+follow it and up to four logic cells.
 
 .. table:: Hold buffers by endpoint, run 11
 
@@ -934,16 +934,17 @@ and up to four logic cells.
 The write data into the SRAMs leaves the capture registers through one gate
 and takes about 5.6 buffers a bit. The SRAM asks 50 ps of hold, and the flow
 asks 20 ps more at the SRAM clock pins (section 8.6). This hold is repaired at
-the clock stage on estimated wires. Once routed, the write-data inputs keep a
-median hold slack of 77 ps in the flow's mode (10% of them under 45 ps), while
-a hold buffer adds about 12 to 28 ps at FF. The capture registers take about
-3.9 buffers a bit on their own inputs, because ``sp_*`` is budgeted with a
-minimum input delay of 0 ps at the mean register arrival. A capture register's
-hold time (about 11 ps at FF), the hold uncertainty and the late arrival of
-its clock under the 5% derate therefore all fall on the short path from the
-pin. The first plan expected 5,300 buffers at the SRAM inputs, 2,000 on shift
-paths and none on the spectrum inputs. Of the 393 on shift paths, 219 were
-added by the ECO in the fetch's read buffers, which sit behind 24 entry gates.
+the clock stage on estimated wires. Once routed in run 11, the write-data
+inputs keep a median hold slack of 77 ps in the flow's mode (10% of them under
+45 ps), while a hold buffer adds about 12 to 28 ps at FF. The capture
+registers take about 3.9 buffers a bit on their own inputs, because ``sp_*``
+is budgeted with a minimum input delay of 0 ps at the mean register arrival. A
+capture register's hold time (about 11 ps at FF), the hold uncertainty and the
+late arrival of its clock under the 5% derate therefore all fall on the short
+path from the pin. The first plan expected 5,300 buffers at the SRAM inputs,
+2,000 on shift paths and none on the spectrum inputs. Of the 393 on shift
+paths, 219 were added by the ECO in the fetch's read buffers, which sit behind
+24 entry gates.
 
 The first plan chose ``LANES`` from 4, 5 and 6 as the value whose projected
 placed count (synthesized cells plus about 9,000) lies nearest 50,000. Four
@@ -983,8 +984,8 @@ the 2,848 that the placer's first electrical repair inserted, which the repair
 after placement would need again. On the capture registers' inputs each 12 ps
 of guaranteed input delay removes about one buffer a bit, about 500 cells. The
 SRAM estimate removes, from run 11's routed layout, every hold buffer that can
-go at 20 ps a buffer while each SRAM input keeps 5 ps of hold slack. A
-tree without dummy loads may cost skew, which has not been measured. Register
+go at 20 ps a buffer while each SRAM input keeps 5 ps of hold slack. A tree
+without dummy loads may cost skew, which has not been measured. Register
 duplication in the RTL would recover little. Apart from ``scan_en``, which
 needs its tree in any chain order, no net takes more than 14 buffers in any
 step of run 11.
