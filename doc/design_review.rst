@@ -2,156 +2,185 @@
 Amblygonite-TED design review
 ================================
 
-The architecture was reviewed before design work from the requirements and
-the architecture alone. Concrete cases were worked through it step by step, and only faults that could be shown with a failing case were reported.
-The architecture was corrected for each finding, and the specification holds
-the corrected design.
-A second review of the corrected architecture, worked the same way, gave cases
-S1 to S4. The next table keeps the result. Bench runs are named
-``test=NAME``, and "planned" marks a test or run that is not yet written or
-not yet run.
+The architecture was reviewed before design work from the requirements and the
+architecture alone. Concrete cases were worked through it step by step, and
+only faults that could be shown with a failing case were reported. The
+architecture was corrected for each finding, and the specification holds the
+corrected design. A second review of the corrected architecture, worked the
+same way, gave cases S1 to S4. The next table keeps the result, and its last
+column names the test or run that passes each finding. Bench runs are named
+``test=NAME``. Run 11 stands for the whole sign-off run of run 11 in runs/,
+whose bench check ran every bench run on the RTL and whose gatesim check ran
+each of them on the synthesized and the final netlist, from three random
+starts and from all ones. Every bench run passed both. The model tests (23
+tests) and the fetch schedule simulation (5,331 spectra at each of ``LANES`` =
+4, 5 and 6) passed at commit 857dd3a, whose RTL is that of run 11. "Planned"
+marks a test or run that is not yet written or not yet run, with the reason.
 
 .. csv-table:: Review findings
    :header-rows: 1
    :widths: 5, 35, 8, 27, 25
 
    "Id","Failing case","Severity","Fix, or reason for none","Test or run"
-   "R1","After reset the enable bit is 0 and no spectra arrive. A COMMIT that
-   sets the enable bit waits for a spectrum boundary that never comes, and the
-   next shadow write holds ``apb_pready`` low for good. Committing enable 0 on
-   a dark line hangs the same way.","serious","The core takes a commit in the
-   cycle that it sees the request. The handshake ends and the active
-   configuration run on the free clock.","Bench ``test=apb``, a commit from
-   reset with no traffic and then spectra, and enable 0 on a dark line followed
-   by a shadow write"
-   "R2","At full load a commit that moves the start from 0 to 64 is taken at a
-   burst start. Spectrum n has fetched its first half at start 0 and fetches
-   its second half at start 64, pairing bins 192 apart. Spectrum n-1 ends its
-   window at the new start, and n-2 meets the new gains.","serious","Each
-   accepted burst latches a descriptor (window, gains, enable) at ``sp_first``,
-   and the descriptor travels with the spectrum.","Bench ``test=apb``, commits
-   at full load against one configuration per spectrum, and ``test=random``"
+   "R1","After reset the enable bit is 0 and no spectra arrive. A COMMIT
+   that sets the enable bit waits for a spectrum boundary that never comes,
+   and the next shadow write holds ``apb_pready`` low for good. Committing
+   enable 0 on a dark line hangs the same way.","serious","The core takes a
+   commit in the cycle that it sees the request. The handshake ends and the
+   active configuration run on the free clock.","Bench ``test=apb``, a
+   commit from reset with no traffic and then spectra, and enable 0 on a
+   dark line followed by a shadow write (run 11)"
+   "R2","At full load a commit that moves the start from 0 to 64 is taken at
+   a burst start. Spectrum n has fetched its first half at start 0 and
+   fetches its second half at start 64, pairing bins 192 apart. Spectrum n-1
+   ends its window at the new start, and n-2 meets the new
+   gains.","serious","Each accepted burst latches a descriptor (window,
+   gains, enable) at ``sp_first``, and the descriptor travels with the
+   spectrum.","Bench ``test=apb``, commits at full load against one
+   configuration per spectrum, and ``test=random`` (run 11)"
    "R3","After an idle gap the framing flops sit under a gate opened from a
    register, so beat 0 and ``sp_first`` are missed. At tracking load every
    spectrum follows about 240 idle cycles and is dropped.","serious","The
    framing flags and beat counter run on the free clock. The root enable
    includes a burst in capture.","Bench ``test=tracking``, ``test=idle`` and
-   ``test=review`` (first beat after an idle gap), every spectrum delivered"
-   "R4","The gates close during a synchronous reset. ``rst_n`` on a dark line
-   leaves the integrator uncleared, and at power-up the flops behind closed
-   gates stay unknown, so ``tp_valid`` is X. Yosys ``clockgate`` skips
-   registers coded with the reset first.","serious","The synchronized reset is
-   ORed into every gate enable and lasts at least 4 cycles. Enabled registers
-   carry the reset inside the enable.","Four-state power-up run in Icarus
-   (``tests/four_state``, in CI). Bench ``test=reset_core`` on a dark line and
-   in mid-traffic. Sign-off gate-level runs from random starts (planned)."
-   "R5","With toggle handshakes a 15 ns ``rst_n`` clears the core end while the
-   APB end still holds its request. The core sees a phantom commit, and a
-   second one when the APB end clears. The outcome depends on the parity of
-   earlier commits and can tear a later commit.","serious","Four-phase level
-   handshakes. Each reset reaches the far end through a synchronizer, and an
-   end that sees the far side in reset ignores the far line until it has seen
-   it low. Each reset is held for at least 3 ``pclk`` periods.","Bench
-   ``test=reset_core`` and ``test=reset_apb``, each reset alone at minimum
-   width, in mid-traffic, after an odd and an even number of commits, with an
-   access in the first cycle after it"
+   ``test=review`` (first beat after an idle gap), every spectrum delivered
+   (run 11)"
+   "R4","The gates close during a synchronous reset. ``rst_n`` on a dark
+   line leaves the integrator uncleared, and at power-up the flops behind
+   closed gates stay unknown, so ``tp_valid`` is X. Yosys ``clockgate``
+   skips registers coded with the reset first.","serious","The synchronized
+   reset is ORed into every gate enable and lasts at least 4 cycles. Enabled
+   registers carry the reset inside the enable.","Four-state power-up run in
+   Icarus (``tests/four_state``, in CI), passed in run 11. Bench
+   ``test=reset_core`` on a dark line and in mid-traffic (run 11).
+   Gate-level runs of every bench run from random starts and from all ones
+   (run 11, gatesim)."
+   "R5","With toggle handshakes a 15 ns ``rst_n`` clears the core end while
+   the APB end still holds its request. The core sees a phantom commit, and
+   a second one when the APB end clears. The outcome depends on the parity
+   of earlier commits and can tear a later commit.","serious","Four-phase
+   level handshakes. Each reset reaches the far end through a synchronizer,
+   and an end that sees the far side in reset ignores the far line until it
+   has seen it low. Each reset is held for at least 3 ``pclk``
+   periods.","Bench ``test=reset_core`` and ``test=reset_apb``, each reset
+   alone at minimum width, in mid-traffic, after an odd and an even number
+   of commits, with an access in the first cycle after it (run 11)"
    "R6","With five-word buffers some first-half words are read in the next
-   burst's free cycles. If that burst restarts at beat 8, the first-half SRAMs
-   are written for 24 cycles, a good spectrum's word 3 is read 13 cycles late
-   and latency reaches 57 against 54. The budget of 4,800 buffer flops was also
-   short of the five-word design.","serious","Reads only in cycles that no
-   later traffic can take, the first half during the burst's own second half
-   and the second half in the 8 cycles after it. Buffers of at most 8 and 5 words per
-   stream, sized by the cycle simulation (7 and 5 at four lanes, 6,144
-   flops).","``tests/fetch_schedule`` over every start, gaps of 0
-   to 16 cycles, cut and restarted bursts. Bench ``test=framing``, bad bursts
-   beside good ones with unchanged latency."
-   "R7","Choosing the count nearest 50,000 at first synthesis picks six lanes,
-   about 61,000 placed cells. Read as a placed count, it picks three lanes,
-   which cannot sustain 64 pairs in 16 cycles.","serious","``LANES`` is 4, 5 or
-   6, chosen by the projected placed count (synthesis plus about 9,000 cells)
-   and confirmed at first placement.","Records in runs/ of the first synthesis
-   and first placement with their cell counts (runs 01 to 03)"
+   burst's free cycles. If that burst restarts at beat 8, the first-half
+   SRAMs are written for 24 cycles, a good spectrum's word 3 is read 13
+   cycles late and latency reaches 57 against 54. The budget of 4,800 buffer
+   flops was also short of the five-word design.","serious","Reads only in
+   cycles that no later traffic can take, the first half during the burst's
+   own second half and the second half in the 8 cycles after it. Buffers of
+   at most 8 and 5 words per stream, sized by the cycle simulation (7 and 5
+   at four lanes, 6,144 flops).","``tests/fetch_schedule`` over every start,
+   gaps of 0 to 16 cycles, cut and restarted bursts, passed at commit
+   857dd3a. Bench ``test=framing``, bad bursts beside good ones with
+   unchanged latency (run 11)."
+   "R7","Choosing the count nearest 50,000 at first synthesis picks six
+   lanes, about 61,000 placed cells. Read as a placed count, it picks three
+   lanes, which cannot sustain 64 pairs in 16 cycles.","serious","``LANES``
+   is 4, 5 or 6, chosen by the projected placed count (synthesis plus about
+   9,000 cells) and confirmed at first placement.","Records in runs/ of the
+   first synthesis and first placement with their cell counts (runs 01 to
+   03). Run 11 keeps ``LANES`` = 4, read from the ID register by bench
+   ``test=workload``."
    "R8","D = (-1, 0) normalizes to x = -32768, which a 16-bit quadrant fold
-   wraps, so the phase is half a turn off. 93% of normalized inputs overflow 16
-   bits at the first micro-rotation.","serious","CORDIC ``x`` and ``y`` are
-   18-bit signed and the angle has four guard bits, fixed in the specification
-   and the model.","``model/test_ted_model.py`` and the bench reference check
-   in every run, all four cases. Bench ``test=windows`` drives (-1, 0) and (0,
-   -1) through the RTL."
+   wraps, so the phase is half a turn off. 93% of normalized inputs overflow
+   16 bits at the first micro-rotation.","serious","CORDIC ``x`` and ``y``
+   are 18-bit signed and the angle has four guard bits, fixed in the
+   specification and the model.","``model/test_ted_model.py``, all four
+   cases, passed at commit 857dd3a. The bench reference check in every bench
+   run, and bench ``test=windows``, which drives (-1, 0) and (0, -1) through
+   the RTL (run 11)."
    "R9","The loop filter's scaling, sign and output bits are open, so RTL,
    model and bench cannot be bit-exact, and a wrong sign gives positive
-   feedback.","serious","The error is minus the phase in samples, the gains are
-   ``2^-KP`` and ``2^-KI``, the integrator wraps at 32 bits and the top 24 bits
-   leave.","``model/test_ted_model.py``, lock from an offset, no lock with the
-   sign flipped, gains 0 and 16, integrator wrap. Bench ``test=model`` and
-   ``test=random``, bit-exact ``tp_phase``."
+   feedback.","serious","The error is minus the phase in samples, the gains
+   are ``2^-KP`` and ``2^-KI``, the integrator wraps at 32 bits and the top
+   24 bits leave.","``model/test_ted_model.py``, lock from an offset, no
+   lock with the sign flipped, gains 0 and 16, integrator wrap, passed at
+   commit 857dd3a. Bench ``test=model`` and ``test=random``, bit-exact
+   ``tp_phase`` (run 11)."
    "m1","Illegal windows (W = 0, W > 64, s + W > 128) have no
    outcome.","minor","The COMMIT completes with ``apb_pslverr`` and changes
-   nothing.","Bench ``test=windows``"
+   nothing.","Bench ``test=windows`` (run 11)"
    "m2","Each status read takes its own snapshot, so the fields
    disagree.","minor","A STATUS read takes one snapshot for every status
-   field.","Bench ``test=apb``, snapshot coherence while spectra arrive"
+   field.","Bench ``test=apb``, snapshot coherence while spectra arrive (run
+   11)"
    "m3","A core-register read waiting when a core reset arrives has no
    outcome.","minor","It completes with ``apb_pslverr`` and read data
-   0.","Bench ``test=reset_core``"
+   0.","Bench ``test=reset_core`` (run 11)"
    "m4","The lane order is stated as both fixed and free.","minor","Fixed
-   order. Exact sums make it invisible at the ports.","``tests/fetch_schedule``
-   checks the pair of every lane"
+   order. Exact sums make it invisible at the
+   ports.","``tests/fetch_schedule`` checks the pair of every lane, passed
+   at commit 857dd3a"
    "m5","The ring overrun path is unreachable at four lanes or
    more.","minor","An RTL assertion replaces it.","The assertion in
-   ``ted_ring`` in every bench run, ``test=acquisition`` with eight
-   back-to-back spectra"
+   ``ted_ring`` in every bench run (run 11) and in ``tests/fetch_schedule``,
+   which passed at commit 857dd3a. Bench ``test=acquisition`` with eight
+   back-to-back spectra (run 11)."
    "m6","Feeding the grid over its top pins hides the static
-   drop.","minor","Feed points at the strap ends on the die edge, about 45% of
-   M9 for the rails, narrow via stacks.","Sign-off static IR drop with edge
-   feed points (planned)"
+   drop.","minor","Feed points at the strap ends on the die edge, about 45%
+   of M9 for the rails, narrow via stacks.","Sign-off static IR drop with
+   edge feed points (planned). The sign-off ``ir`` of run 11 passed at 1.01%
+   on VDD and 0.62% on VSS, but it took each rail as ideal on all its M9 pin
+   shapes, which cover the whole M9 straps, so the drop from the strap ends
+   is not measured yet."
    "m7","A mirrored SRAM's M4 pins land 0.024 um off track.","minor","Each
-   orientation is placed on the track grid with its own offset.","CI floorplan
-   check of macro pins on M4 tracks (``make check-floorplan``), sign-off
-   routing (planned)"
-   "m8","Starting utilization leaves out the scan swap.","minor","Every flop is
-   counted at the size of ``SDFHx1``.","CI floorplan check of utilization
-   (``make check-floorplan``)"
+   orientation is placed on the track grid with its own offset.","CI
+   floorplan check of macro pins on M4 tracks (``make check-floorplan``),
+   passed on the placed database of run 11. Sign-off ``macros`` and
+   ``routing`` (no open, no violation) in run 11."
+   "m8","Starting utilization leaves out the scan swap.","minor","Every flop
+   is counted at the size of ``SDFHx1``.","CI floorplan check of utilization
+   (``make check-floorplan``), passed on the placed database of run 11"
    "m9","A reset on every flop costs one gate each, about 7,000
-   cells.","minor","Only control state, valid bits, configuration, integrator,
-   counters and outputs are reset.","Four-state power-up run
-   (``tests/four_state``). Sign-off gate-level runs from random starts
-   (planned)."
-   "m10","The SLVT cap is argued from leakage, which is under 1% at the typical
-   corner.","minor","The reason is removed. The cap stays as a
-   requirement.","Vt mix of the routed design in runs/ (planned)"
+   cells.","minor","Only control state, valid bits, configuration,
+   integrator, counters and outputs are reset.","Four-state power-up run
+   (``tests/four_state``), passed in run 11. Gate-level runs of every bench
+   run from random starts and from all ones (run 11, gatesim)."
+   "m10","The SLVT cap is argued from leakage, which is under 1% at the
+   typical corner.","minor","The reason is removed. The cap stays as a
+   requirement.","Vt mix of the routed design from the target check of run
+   11 (``make check-targets``), SLVT 19.9%, RVT 48.5% and LVT 31.5% of
+   70,490 cells, recorded in runs/"
    "m11","For ``s mod 16`` of 13 or more the first lane cycle needs two
    second-half words.","minor","One more cycle, within the latency
-   budget.","``tests/fetch_schedule`` over every start. Bench ``test=windows``
-   at every start residue."
+   budget.","``tests/fetch_schedule`` over every start, passed at commit
+   857dd3a. Bench ``test=windows`` at every start residue (run 11)."
    "S1","A commit narrows the window from 64 pairs to 4 between back-to-back
    bursts. The narrow spectrum's sums arrive one cycle after the wide one's,
-   while the serial determinant and the arctangent are busy for up to 9 cycles
-   each, and the wide spectrum's result is overwritten.","serious","The fetch
-   spaces consecutive spectra so that their sums are at least 9 cycles apart,
-   with bubbles before a narrower window.","``tests/fetch_schedule`` checks the
-   spacing. Bench ``test=review``, a narrower window committed between
-   back-to-back spectra."
+   while the serial determinant and the arctangent are busy for up to 9
+   cycles each, and the wide spectrum's result is
+   overwritten.","serious","The fetch spaces consecutive spectra so that
+   their sums are at least 9 cycles apart, with bubbles before a narrower
+   window.","``tests/fetch_schedule`` checks the spacing, passed at commit
+   857dd3a. Bench ``test=review``, a narrower window committed between
+   back-to-back spectra (run 11)."
    "S2","The capture gates are enabled by ``sp_valid`` and the enable bit.
    Clearing the enable bit during an accepted burst stops the capture of its
    remaining beats, and the spectrum is delivered with stale
    beats.","serious","The capture gates are enabled by ``sp_valid`` and (the
-   enable bit or an accepted burst in progress).","Bench ``test=review``, the
-   enable bit cleared at each beat of an accepted burst.
-   ``tests/fetch_schedule`` also clears it in a burst."
-   "S3","The root enable flop takes a burst in capture, which rises at the edge
-   that captures beat 0. The gated clock then opens one edge after the edge
-   that writes beat 0 into the SRAM, so after an idle gap beat 0 is
+   enable bit or an accepted burst in progress).","Bench ``test=review``,
+   the enable bit cleared at each beat of an accepted burst (run 11).
+   ``tests/fetch_schedule`` also clears it in a burst, passed at commit
+   857dd3a."
+   "S3","The root enable flop takes a burst in capture, which rises at the
+   edge that captures beat 0. The gated clock then opens one edge after the
+   edge that writes beat 0 into the SRAM, so after an idle gap beat 0 is
    lost.","serious","The root enable flop also takes the unregistered
    ``sp_valid`` and the enable bit, so the gated clock passes the edge that
-   writes beat 0.","Bench ``test=review``, ``test=tracking`` and ``test=idle``.
-   ``tests/fetch_schedule`` models the root gate. Sign-off gate-level runs (planned)."
-   "S4","``rst_n`` falls after a COMMIT and before the core takes it. The core
-   end is cleared, the APB end waits for an acknowledge that never comes, and
-   every later shadow write waits for good. A COMMIT written during a core
-   reset has no outcome.","serious","An untaken commit stays pending across a
-   core reset and is requested again after it. A COMMIT written while the APB
-   side sees the core in reset completes with ``apb_pslverr`` and changes
-   nothing.","Bench ``test=reset_core``, an untaken commit across a core reset
-   and a COMMIT written during a core reset"
+   writes beat 0.","Bench ``test=review``, ``test=tracking`` and
+   ``test=idle`` (run 11). ``tests/fetch_schedule`` models the root gate,
+   passed at commit 857dd3a. Gate-level runs of the same bench runs (run 11,
+   gatesim)."
+   "S4","``rst_n`` falls after a COMMIT and before the core takes it. The
+   core end is cleared, the APB end waits for an acknowledge that never
+   comes, and every later shadow write waits for good. A COMMIT written
+   during a core reset has no outcome.","serious","An untaken commit stays
+   pending across a core reset and is requested again after it. A COMMIT
+   written while the APB side sees the core in reset completes with
+   ``apb_pslverr`` and changes nothing.","Bench ``test=reset_core``, an
+   untaken commit across a core reset and a COMMIT written during a core
+   reset (run 11)"
