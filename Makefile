@@ -239,6 +239,23 @@ power-report:
 	test $$status -eq 0 || { echo "power-report: gate checks failed, see $(GATING_DIR)"; exit 1; }
 	python3 tests/power/report.py $(if $(RUN),--run $(RUN))
 
+# Pins, strap ends and port slack of the final database and SPEF for the
+# integration notes, one corner and mode a session. It has no prerequisites,
+# so no stage is rebuilt.
+INTEGRATION_DIR := build/integration
+
+.PHONY: integration-figures
+integration-figures:
+	mkdir -p $(INTEGRATION_DIR)
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode INTEGRATION_CORNER=$$corner \
+	    INTEGRATION_OUT=$(INTEGRATION_DIR)/$${mode}_$$corner.rpt timeout 1800 \
+	    $(OPENROAD) -log $(INTEGRATION_DIR)/$${mode}_$$corner.log flow/integration_figures.tcl > /dev/null \
+	    && test -s $(INTEGRATION_DIR)/$${mode}_$$corner.rpt || exit 1; \
+	  done; \
+	done
+
 # Clock gating share, SLVT share and clock arrivals on the final database.
 # The fault case must fail every target and name each.
 check-targets: $(BUILD_DIR)/final.odb

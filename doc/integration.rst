@@ -49,8 +49,8 @@ the west and east edges and x on the south edge.
 Each pin reaches 0.084 um into the outline and is as wide as its layer's
 wire (0.024 um on M4 and M5, 0.032 um on M6). The ``clk`` pin reaches 0.192
 um. The west pins stand at a pitch of 0.384 um, with a few steps of 0.320 um
-and 0.336 um, and the east and south pins at 0.096 um, one on each track,
-except ``rst_n``, which stands 0.048 um from ``clk``. The spectrum bus is in bit order from the south. The other buses are in the order
+and 0.336 um, and the east and south pins at 0.096 um, on every second
+track, except ``rst_n``, which stands on the track next to ``clk``. The spectrum bus is in bit order from the south. The other buses are in the order
 that the pin placer chose, which the LEF abstract gives.
 
 The 13 bits of ``apb_pwdata`` that no register reads (bits 7, 13 to 15 and 23
@@ -72,8 +72,8 @@ Each signal pin is reached on its own layer from outside the edge. The chip
 must keep its own blockages, macros and same-layer straps out of the tracks
 in front of the pins: M4 and M6 along the west edge, M4 along the east edge
 between 97.6 um and 100.1 um, and M5 along the south edge between 0.6 um and
-2.0 um and between 59.8 um and 76.6 um. The 25 ``tp_*`` pins take every M4
-track over 2.3 um, so the chip must fan them out.
+2.0 um and between 59.8 um and 76.6 um. The 25 ``tp_*`` pins take every
+second M4 track over 2.3 um, so the chip must fan them out.
 
 2 Clocks and resets
 ===================
@@ -371,6 +371,9 @@ routed design and the project's checks pass. Open items stand in
 runs/. Run 11 is not signed off. Its layout is taken to be that of a clean
 run of commit 0b6733a, which has not been repeated from that one commit. The
 closure run will replace every figure of this note that names run 11.
+``make integration-figures`` measures the pins, the strap ends and the port
+slack again on the final database and SPEF, each corner and mode in a
+session of its own, and rebuilds no stage.
 
 7.1 Open misses
 ---------------
