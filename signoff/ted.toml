@@ -15,6 +15,66 @@ synth = "build/ted/synth.v"
 odb   = "build/ted/$layout.odb"
 gds   = "build/ted/final.gds"
 
+# ---------------------------------------------------------------------------
+# Supply
+# ---------------------------------------------------------------------------
+
+# The straps are fed only at their ends on the die edge, where a chip grid
+# meets a block that uses M8 and M9 itself. The points below are generated
+# by flow/supply_sources.tcl from the power grid database.
+[power]
+sources.VDD = [
+  ["M8", 0.800, 106.480], ["M8", 0.800, 113.680], ["M8", 0.800, 12.880], ["M8", 0.800, 120.880],
+  ["M8", 0.800, 128.080], ["M8", 0.800, 135.280], ["M8", 0.800, 142.480], ["M8", 0.800, 149.680],
+  ["M8", 0.800, 156.880], ["M8", 0.800, 164.080], ["M8", 0.800, 171.280], ["M8", 0.800, 178.480],
+  ["M8", 0.800, 185.680], ["M8", 0.800, 192.880], ["M8", 0.800, 20.080], ["M8", 0.800, 27.280],
+  ["M8", 0.800, 34.480], ["M8", 0.800, 41.680], ["M8", 0.800, 48.880], ["M8", 0.800, 5.680],
+  ["M8", 0.800, 56.080], ["M8", 0.800, 63.280], ["M8", 0.800, 70.480], ["M8", 0.800, 77.680],
+  ["M8", 0.800, 84.880], ["M8", 0.800, 92.080], ["M8", 0.800, 99.280], ["M8", 140.356, 106.480],
+  ["M8", 140.356, 113.680], ["M8", 140.356, 12.880], ["M8", 140.356, 120.880], ["M8", 140.356, 128.080],
+  ["M8", 140.356, 135.280], ["M8", 140.356, 142.480], ["M8", 140.356, 149.680], ["M8", 140.356, 156.880],
+  ["M8", 140.356, 164.080], ["M8", 140.356, 171.280], ["M8", 140.356, 178.480], ["M8", 140.356, 185.680],
+  ["M8", 140.356, 192.880], ["M8", 140.356, 20.080], ["M8", 140.356, 27.280], ["M8", 140.356, 34.480],
+  ["M8", 140.356, 41.680], ["M8", 140.356, 48.880], ["M8", 140.356, 5.680], ["M8", 140.356, 56.080],
+  ["M8", 140.356, 63.280], ["M8", 140.356, 70.480], ["M8", 140.356, 77.680], ["M8", 140.356, 84.880],
+  ["M8", 140.356, 92.080], ["M8", 140.356, 99.280], ["M9", 106.480, 0.800], ["M9", 106.480, 196.840],
+  ["M9", 113.680, 0.800], ["M9", 113.680, 196.840], ["M9", 12.880, 0.800], ["M9", 12.880, 196.840],
+  ["M9", 120.880, 0.800], ["M9", 120.880, 196.840], ["M9", 128.080, 0.800], ["M9", 128.080, 196.840],
+  ["M9", 135.280, 0.800], ["M9", 135.280, 196.840], ["M9", 20.080, 0.800], ["M9", 20.080, 196.840],
+  ["M9", 27.280, 0.800], ["M9", 27.280, 196.840], ["M9", 34.480, 0.800], ["M9", 34.480, 196.840],
+  ["M9", 41.680, 0.800], ["M9", 41.680, 196.840], ["M9", 48.880, 0.800], ["M9", 48.880, 196.840],
+  ["M9", 5.680, 0.800], ["M9", 5.680, 196.840], ["M9", 56.080, 0.800], ["M9", 56.080, 196.840],
+  ["M9", 63.280, 0.800], ["M9", 63.280, 196.840], ["M9", 70.480, 0.800], ["M9", 70.480, 196.840],
+  ["M9", 77.680, 0.800], ["M9", 77.680, 196.840], ["M9", 84.880, 0.800], ["M9", 84.880, 196.840],
+  ["M9", 92.080, 0.800], ["M9", 92.080, 196.840], ["M9", 99.280, 0.800], ["M9", 99.280, 196.840],
+]
+sources.VSS = [
+  ["M8", 0.800, 102.880], ["M8", 0.800, 110.080], ["M8", 0.800, 117.280], ["M8", 0.800, 124.480],
+  ["M8", 0.800, 131.680], ["M8", 0.800, 138.880], ["M8", 0.800, 146.080], ["M8", 0.800, 153.280],
+  ["M8", 0.800, 16.480], ["M8", 0.800, 160.480], ["M8", 0.800, 167.680], ["M8", 0.800, 174.880],
+  ["M8", 0.800, 182.080], ["M8", 0.800, 189.280], ["M8", 0.800, 196.480], ["M8", 0.800, 2.080],
+  ["M8", 0.800, 23.680], ["M8", 0.800, 30.880], ["M8", 0.800, 38.080], ["M8", 0.800, 45.280],
+  ["M8", 0.800, 52.480], ["M8", 0.800, 59.680], ["M8", 0.800, 66.880], ["M8", 0.800, 74.080],
+  ["M8", 0.800, 81.280], ["M8", 0.800, 88.480], ["M8", 0.800, 9.280], ["M8", 0.800, 95.680],
+  ["M8", 140.356, 102.880], ["M8", 140.356, 110.080], ["M8", 140.356, 117.280], ["M8", 140.356, 124.480],
+  ["M8", 140.356, 131.680], ["M8", 140.356, 138.880], ["M8", 140.356, 146.080], ["M8", 140.356, 153.280],
+  ["M8", 140.356, 16.480], ["M8", 140.356, 160.480], ["M8", 140.356, 167.680], ["M8", 140.356, 174.880],
+  ["M8", 140.356, 182.080], ["M8", 140.356, 189.280], ["M8", 140.356, 196.480], ["M8", 140.356, 2.080],
+  ["M8", 140.356, 23.680], ["M8", 140.356, 30.880], ["M8", 140.356, 38.080], ["M8", 140.356, 45.280],
+  ["M8", 140.356, 52.480], ["M8", 140.356, 59.680], ["M8", 140.356, 66.880], ["M8", 140.356, 74.080],
+  ["M8", 140.356, 81.280], ["M8", 140.356, 88.480], ["M8", 140.356, 9.280], ["M8", 140.356, 95.680],
+  ["M9", 102.880, 0.800], ["M9", 102.880, 196.840], ["M9", 110.080, 0.800], ["M9", 110.080, 196.840],
+  ["M9", 117.280, 0.800], ["M9", 117.280, 196.840], ["M9", 124.480, 0.800], ["M9", 124.480, 196.840],
+  ["M9", 131.680, 0.800], ["M9", 131.680, 196.840], ["M9", 138.880, 0.800], ["M9", 138.880, 196.840],
+  ["M9", 16.480, 0.800], ["M9", 16.480, 196.840], ["M9", 2.080, 0.800], ["M9", 2.080, 196.840],
+  ["M9", 23.680, 0.800], ["M9", 23.680, 196.840], ["M9", 30.880, 0.800], ["M9", 30.880, 196.840],
+  ["M9", 38.080, 0.800], ["M9", 38.080, 196.840], ["M9", 45.280, 0.800], ["M9", 45.280, 196.840],
+  ["M9", 52.480, 0.800], ["M9", 52.480, 196.840], ["M9", 59.680, 0.800], ["M9", 59.680, 196.840],
+  ["M9", 66.880, 0.800], ["M9", 66.880, 196.840], ["M9", 74.080, 0.800], ["M9", 74.080, 196.840],
+  ["M9", 81.280, 0.800], ["M9", 81.280, 196.840], ["M9", 88.480, 0.800], ["M9", 88.480, 196.840],
+  ["M9", 9.280, 0.800], ["M9", 9.280, 196.840], ["M9", 95.680, 0.800], ["M9", 95.680, 196.840],
+]
+
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.sv"]
