@@ -279,10 +279,9 @@ proc sink_centre {sinks} {
 
 # Run 10 gave 71 ps of clock slew at TT, against 60 ps, on 11 capture
 # registers whose leaf net spanned 9 by 57 um. A leaf net whose registers
-# span more than 40 um (half the perimeter of their box) is split along
+# span more than 40 um (half the perimeter of their box) is split across
 # its long side: a copy of its buffer, on the same input and so at the
-# same depth, drives the half of the registers farther from the buffer,
-# from their centre.
+# same depth, drives the upper half of the registers from their centre.
 proc split_long_leaves {limit} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -304,13 +303,11 @@ proc split_long_leaves {limit} {
       continue
     }
     set axis [expr {$width >= $height ? 0 : 1}]
-    set origin [lindex [inst_centre $driver] $axis]
     set keyed {}
     foreach pin $sinks {
-      set coordinate [lindex [inst_centre [$pin getInst]] $axis]
-      lappend keyed [list [expr {abs($coordinate - $origin)}] $pin]
+      lappend keyed [list [lindex [inst_centre [$pin getInst]] $axis] $pin]
     }
-    set keyed [lsort -real -index 0 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
     set far [lmap entry [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $entry 1}]
     set name "[$driver getName]_split"
     set copy [odb::dbInst_create $block [$driver getMaster] $name]

@@ -59,12 +59,18 @@ proc worst_pin_slack {registers pin property} {
 
 # Worst setup slack of the paths that the gate and its registers capture
 # (the gate's enable among them, whose check moves with the gate's clock),
-# and of those that its registers launch
+# and of those that its registers launch. At the enable only paths from
+# registers count: the reset port's bound there is a maximum delay with no
+# clock at its end, which a move of the gate leaves as it is.
 proc gate_slacks {gate registers} {
   set capture [worst_pin_slack $registers D slack_max]
-  set enable [get_property [get_pins [$gate getName]/ENA] slack_max]
-  if {$enable ne "" && $enable ne "INF" && $enable < $capture} {
-    set capture $enable
+  set paths [find_timing_paths -from [all_registers] -to [get_pins [$gate getName]/ENA] \
+    -path_delay max]
+  if {[llength $paths] > 0} {
+    set enable [get_property [lindex $paths 0] slack]
+    if {$enable < $capture} {
+      set capture $enable
+    }
   }
   list $capture [worst_pin_slack $registers QN slack_max]
 }
