@@ -876,8 +876,11 @@ the top layers itself. Feeding the straps over their whole length from above
 would hide the drop. Static IR drop is held to 3% of the supply on each rail,
 with 4 mW for each active SRAM. The total current is about 57 mA (estimate),
 of which 23 mA are the four SRAMs at 0.7 V. About 45% of M9 carries the two
-rails. The static drop of each rail is reported by sign-off, and has not
-been measured yet.
+rails. The sign-off configuration feeds each rail at the die-edge ends of its
+straps only, 92 points on VDD and 96 on VSS, which ``flow/supply_sources.tcl``
+writes from the power grid database. On the final database of run 11 the
+sign-off IR check gave 2.00% on VDD and 1.29% on VSS with these feed points,
+against 1.01% and 0.62% with the straps fed over their whole length.
 
 12 Budgets
 ==========
