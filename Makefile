@@ -22,7 +22,7 @@ RTL := $(shell printf '%s\n' 'package require json' \
   'puts [join [dict get [json::json2dict [read $$channel]] files]]' | tclsh)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place scan cts global-route route eco final gds views picture early check-floorplan check-floorplan-fault check-scan-shift check-scan-shift-fault check-targets check-targets-fault check-power check-power-fault signoff clean FORCE
+.PHONY: synth floorplan pdn place scan cts global-route route eco final gds views picture early check-floorplan check-floorplan-fault check-scan-shift check-scan-shift-fault check-targets check-targets-fault check-power check-power-fault check-views check-views-fault signoff clean FORCE
 .PHONY: ci ci-model ci-signoff ci-four-state ci-four-state-fault ci-place ci-early ci-floorplan ci-floorplan-fault
 
 # ---------------------------------------------------------------------------
@@ -138,13 +138,45 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/gds.log 2>&1
 
-# Hand-off views, one corner a session
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Each Liberty model is written in a session of its own mode and corner,
+# and the slow sessions write the hand-off SDC of their mode.
+VIEWS        := $(BUILD_DIR)/views
+VIEW_MODES   := func shift
 VIEW_CORNERS := slow typical fast
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ted_$(mode)_$(corner).lib))
+VIEW_FILES   := $(VIEW_LIBS) $(VIEW_MODES:%=$(VIEWS)/ted_%.sdc) \
+  $(addprefix $(VIEWS)/,ted.lef ted.v ted_pg.v ted.spef ted.gds)
 
-$(BUILD_DIR)/views/ted_%.lib: $(BUILD_DIR)/final.odb flow/views.tcl
-	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD_DIR)/views_$*.log flow/views.tcl
+# The final stage extracts final.spef after it writes the database
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb ;
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/ted_$(corner).lib) $(BUILD_DIR)/final.gds
+$(VIEWS)/ted_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/views.tcl constraints/ted.sdc
+	rm -f $@
+	VIEW=$* $(OPENROAD) -log $(BUILD_DIR)/views_$*.log flow/views.tcl
+
+$(VIEWS)/ted_%.sdc: $(VIEWS)/ted_%_slow.lib
+	test -s $@
+
+$(VIEWS)/ted.lef: $(BUILD_DIR)/final.odb flow/views.tcl
+	rm -f $@ $(VIEWS)/ted.v $(VIEWS)/ted_pg.v
+	VIEW=layout $(OPENROAD) -log $(BUILD_DIR)/views_layout.log flow/views.tcl
+
+$(VIEWS)/ted.v $(VIEWS)/ted_pg.v: $(VIEWS)/ted.lef
+	test -s $@
+
+$(VIEWS)/ted.spef: $(BUILD_DIR)/final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/ted.gds: $(BUILD_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_2_scan.odb
@@ -231,6 +263,21 @@ check-targets-fault: $(BUILD_DIR)/final.odb
 	grep "FAIL clk register spread, slow" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL u_ring.u_mem_by.u_ram off clk mean, slow" $(BUILD_DIR)/check_targets_fault.log
 
+# Liberty models against flat timing at SS and FF in both modes, and the
+# LEF against the final database. The fault case writes a slow functional
+# model with the SDC's driving cells and loads, moves one LEF pin and drops
+# the fast shift model, and the check must name each fault.
+check-views: views
+	$(OPENROAD) flow/check_views.tcl
+
+check-views-fault: views
+	! CHECK_FAULT=tests/cases/views_fault.tcl $(OPENROAD) flow/check_views.tcl \
+	  > $(BUILD_DIR)/check_views_fault.log 2>&1
+	grep "^FAIL func/slow latency max clk/rise " $(BUILD_DIR)/check_views_fault.log
+	grep "^FAIL func/slow clock-to-output tp_valid clk/rise " $(BUILD_DIR)/check_views_fault.log
+	grep "^FAIL LEF pin tp_valid " $(BUILD_DIR)/check_views_fault.log
+	grep "^FAIL shift/fast model .*missing" $(BUILD_DIR)/check_views_fault.log
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -264,7 +311,7 @@ signoff-command:
 	$(SIGNOFF) -j 8 $(RECORD) --out $(SIGNOFF_DIR)
 	test -s $(SIGNOFF_DIR)/report.json
 
-LATE_CHECKS := scan-shift scan-shift-fault targets targets-fault power power-fault
+LATE_CHECKS := scan-shift scan-shift-fault targets targets-fault power power-fault views views-fault
 EARLY_CHECKS := four-state four-state-fault floorplan floorplan-fault
 
 $(addprefix signoff-,$(LATE_CHECKS)): signoff-%:

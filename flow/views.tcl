@@ -1,41 +1,131 @@
 # ---------------------------------------------------------------------------
-# views.tcl  Hand-off LEF, Liberty and SDC of one corner
+# views.tcl  Hand-off Liberty of one mode and corner, or layout views
 # ---------------------------------------------------------------------------
 
-set build  $::env(BUILD_DIR)
-set corner $::env(VIEW_CORNER)
+set build $::env(BUILD_DIR)
+set views $build/views
+set view  $::env(VIEW)
+file mkdir $views
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set_thread_count 4
+
+# ---------------------------------------------------------------------------
+# LEF abstract and netlists
+# ---------------------------------------------------------------------------
+
+if {$view eq "layout"} {
+  read_db $build/final.odb
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set die    [$block getDieArea]
+
+  # The abstract writer blocks every layer that holds a shape, the implant
+  # layers and the M8 and M9 straps among them, so that the supply pins lie
+  # under an obstruction. The obstruction is cut back to the signal layers.
+  write_abstract_lef -bloat_occupied_layers $views/ted.lef
+  set channel [open $views/ted.lef]
+  set text [read $channel]
+  close $channel
+
+  set box [list 0.0 0.0 [expr {double([$die dx]) / $micron}] [expr {double([$die dy]) / $micron}]]
+  set obstruction "  OBS\n"
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    append obstruction "    LAYER $layer ;\n     RECT  [join $box { }] ;\n"
+  }
+  append obstruction "  END\n"
+  if {[regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstruction" text] != 1} {
+    error "views.tcl: no obstruction section in $views/ted.lef"
+  }
+  set channel [open $views/ted.lef w]
+  puts -nonewline $channel $text
+  close $channel
+
+  # The netlist with supply pins keeps the tap and filler cells, so that it
+  # lists every instance of the layout.
+  write_verilog -remove_cells {FILLER* TAPCELL*} $views/ted.v
+  write_verilog -include_pwr_gnd $views/ted_pg.v
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Liberty of one mode and corner
+# ---------------------------------------------------------------------------
+
+lassign [split $view _] mode corner
+set ::env(SIGNOFF_MODE) $mode
 
 # One corner is loaded alone, since a session with both gives the fast
 # view the slow clock-to-output and hides hold misses at the top.
 set platform $::env(PLATFORM_DIR)
 set lib_dir  $platform/lib/NLDM
-set process  [dict get {slow SS fast FF typical TT} $corner]
+set process  [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] {
+    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_{211120,220122,220123}.lib*] {
       read_liberty $lib
     }
   }
 }
 read_liberty $lib_dir/fakeram7_64x256.lib
-set_thread_count 8
 
 read_db $build/final.odb
 read_spef $build/final.spef
 
-# The views are timed in the functional mode with the built tree. Ideal
-# input edges replace the driving cells, since the model would count the
-# clock port's driver into every arc.
-set ::env(SIGNOFF_MODE) func
+# The driving cells are kept out of the model, since it would count the
+# clock port's driver into every arc. The port loads are kept out too,
+# because the model writer drops them only after the parasitics have taken
+# them in, which puts the load into the clock-to-output tables twice. Both
+# are held back while the SDC is read and set again for the hand-off SDC.
+set held {}
+foreach command {set_driving_cell set_load} {
+  rename $command sdc_$command
+  proc $command {args} "lappend ::held \[list $command \$args\]"
+}
 set ::clock_tree_built 1
 read_sdc constraints/ted.sdc
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename sdc_$command $command
+}
 set_propagated_clock [all_clocks]
 set_input_transition 0 [all_inputs]
 
-file mkdir $build/views
-write_timing_model -library_name ted_$corner -cell_name ted $build/views/ted_$corner.lib
-if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/ted.lef
-  write_sdc -no_timestamp $build/views/ted.sdc
+set liberty $views/ted_${mode}_$corner.lib
+write_timing_model -library_name ted_${mode}_$corner -cell_name ted $liberty
+
+# The model lists the supply ports as plain inputs. They become supply
+# pins, so that a top netlist without supply connections leaves no open
+# input.
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+  error "views.tcl: no nominal voltage in $liberty"
+}
+set supplies 0
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  incr supplies [regsub "pin\\(\"$net\"\\) \\{\n\\s*direction : input;\n\\s*capacitance : \[0-9.\]+;\n(\\s*)\\}" \
+    $text "pg_pin(\"$net\") \{\n\\1  voltage_name : $net;\n\\1  pg_type : $type;\n\\1\}" text]
+}
+if {$supplies != 2} {
+  error "views.tcl: $supplies of the supply pins VDD and VSS found in $liberty"
+}
+regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
+
+# The writer leaves the area without its semicolon
+regsub {(\n\s*area : [0-9.]+) *\n} $text "\\1;\n" text
+set channel [open $liberty w]
+puts -nonewline $channel $text
+close $channel
+
+# The port delays refer to the registers nearest the slow corner's mean
+# clock arrival, as in the slow session of the sign-off run. The held-back
+# driving cells and loads do not change that choice, since the clock
+# port's driver delays every register alike.
+if {$corner eq "slow"} {
+  foreach command $held {
+    lassign $command name arguments
+    $name {*}$arguments
+  }
+  write_sdc -no_timestamp -digits 3 $views/ted_$mode.sdc
 }
