@@ -138,6 +138,19 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/gds.log 2>&1
 
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/2_2_scan.odb
+pdn: $(BUILD_DIR)/2_3_pdn.odb
+place: $(BUILD_DIR)/3_place.odb
+scan: $(BUILD_DIR)/4_1_scan.odb
+cts: $(BUILD_DIR)/4_2_cts.odb
+global-route: $(BUILD_DIR)/5_1_global_route.odb
+route: $(BUILD_DIR)/5_2_detail_route.odb
+eco: $(BUILD_DIR)/6_1_eco.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+picture: $(BUILD_DIR)/place.png
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
@@ -177,19 +190,6 @@ $(VIEWS)/ted.gds: $(BUILD_DIR)/final.gds
 	cp $< $@
 
 views: $(VIEW_FILES)
-
-synth: $(BUILD_DIR)/synth.v
-floorplan: $(BUILD_DIR)/2_2_scan.odb
-pdn: $(BUILD_DIR)/2_3_pdn.odb
-place: $(BUILD_DIR)/3_place.odb
-scan: $(BUILD_DIR)/4_1_scan.odb
-cts: $(BUILD_DIR)/4_2_cts.odb
-global-route: $(BUILD_DIR)/5_1_global_route.odb
-route: $(BUILD_DIR)/5_2_detail_route.odb
-eco: $(BUILD_DIR)/6_1_eco.odb
-final: $(BUILD_DIR)/final.odb
-gds: $(BUILD_DIR)/final.gds
-picture: $(BUILD_DIR)/place.png
 
 # ---------------------------------------------------------------------------
 # Placement picture
