@@ -258,10 +258,15 @@ proc timing_session {mode corner} {
     }
   }
 
-  # Clock latency over the register clock pins
+  # Clock latency over the register clock pins. A register whose clock pin
+  # sees no rising clock edge drops its ports from the model and the flat
+  # timing alike, so that the two would agree, and it fails here instead.
   set flat [dict create]
-  foreach pin [all_registers -clock_pins] {
+  set registers [all_registers -clock_pins]
+  set unclocked {}
+  foreach pin $registers {
     set vertex [lindex [$pin vertices] 0]
+    set clocked 0
     foreach transition {rise fall} {
       foreach side {min max} {
         set paths [$vertex path_iterator $transition $side]
@@ -269,6 +274,9 @@ proc timing_session {mode corner} {
           set path [$paths next]
           if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
             continue
+          }
+          if {$transition eq "rise"} {
+            set clocked 1
           }
           if {($mark eq "^") != ($transition eq "rise")} {
             continue
@@ -283,7 +291,12 @@ proc timing_session {mode corner} {
         $paths finish
       }
     }
+    if {!$clocked} {
+      lappend unclocked [get_full_name $pin]
+    }
   }
+  verdict [expr {[llength $registers] > 0 && [llength $unclocked] == 0}] "$label clocked registers" \
+    "[llength $unclocked] of [llength $registers] register clock pins without a rising clock edge[expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}]"
 
   # Clock-to-output at the SDC's load
   set loads [dict create]

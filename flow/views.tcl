@@ -90,6 +90,8 @@ foreach command {set_driving_cell set_load} {
 set_propagated_clock [all_clocks]
 set_input_transition 0 [all_inputs]
 
+# The model writer leaves out the SDC's derates and clock uncertainty,
+# which the chip applies to the model's arcs.
 set liberty $views/ted_${mode}_$corner.lib
 write_timing_model -library_name ted_${mode}_$corner -cell_name ted $liberty
 
