@@ -48,8 +48,16 @@ if {$mode eq "func"} {
   # Synchronized resets in functional mode
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
-  # Every flop shifts from SI and every clock gate is open
-  set_case_analysis 1 [get_ports scan_en]
+  # Every flop shifts from SI. The value is set at the scan flops' SE pins,
+  # not at the port: the clock gates' Liberty gives CLK to GCLK rising as an
+  # arc without a condition beside conditional falling arcs, and OpenSTA
+  # disables that arc once a constant makes a condition true, so a 1 at the
+  # gates' SE would stop the clock at every gate. The gates are open in
+  # shift, and their SE stays free here, so that the clock passes them.
+  set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
+  if {[llength $scan_flops] > 0} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+  }
   # Port resets in shift mode, so that the tester controls them
   set_case_analysis 1 [get_ports scan_mode]
 }
