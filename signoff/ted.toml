@@ -195,3 +195,18 @@ build   = "PLANT_DB=build/ted/3_place.odb PLANT_CASE=tests/cases/floorplan_fault
 command = "make -o build/ted/3_place.odb check-floorplan"
 says    = "FAIL u_mem_ay is MY, not R180"
 needs   = ["build/ted/3_place.odb"]
+
+# Hand-off views: the LEF's tp_valid renamed, so that the check misses the
+# pin. The check is called directly, since make would rebuild the views.
+[[fault]]
+name    = "views_lef_pin"
+build   = "sed -i -e 's/^  PIN tp_valid$/  PIN tp_valid_renamed/' -e 's/^  END tp_valid$/  END tp_valid_renamed/' build/ted/views/ted.lef"
+command = "BUILD_DIR=build/ted openroad -no_init -no_splash -exit flow/check_views.tcl"
+says    = "FAIL LEF pin tp_valid "
+needs   = ["build/ted/final.odb", "build/ted/final.spef", "build/ted/final.gds",
+           "build/ted/views/ted.lef", "build/ted/views/ted.v", "build/ted/views/ted_pg.v",
+           "build/ted/views/ted.spef", "build/ted/views/ted.gds",
+           "build/ted/views/ted_func.sdc", "build/ted/views/ted_shift.sdc",
+           "build/ted/views/ted_func_slow.lib", "build/ted/views/ted_func_typical.lib", "build/ted/views/ted_func_fast.lib",
+           "build/ted/views/ted_shift_slow.lib", "build/ted/views/ted_shift_typical.lib", "build/ted/views/ted_shift_fast.lib"]
+release = true
