@@ -750,9 +750,37 @@ at FF once routed. The flow's stages therefore ask 20 ps more hold at the
 SRAM clock pins than the sign-off modes up to routing, and 15 ps more
 after it, where the ECO's reroute moves the wires again.
 
+Only paths from registers count at a gate's enable when a move is judged.
+The reset port reaches the enables under a maximum delay with no clock at
+its end, which a move of the gate leaves as it is; counted, it had held the
+fetch's lane gate in place in the first trial of the current clock stage.
+
 Leaf nets whose registers span more than 40 um (half the perimeter of
-their box) are split between the leaf buffer and a copy of it on the same
-input, so that the clock slew at the typical corner stays under 60 ps.
+their box) are split across their long side: a copy of the leaf buffer, on
+the same input and so at the same depth, drives the upper half of the
+registers from their centre, so that the clock slew at the typical corner
+stays under 60 ps.
+
+In run 11 the registers and clock buffers did not move between the end of
+the clock stage and the final database. Its long leaf nets came from the
+tree builder's placement of the leaf buffers on its H-tree taps, up to
+55.7 um from the centre of their registers, and the leaf nets take the
+signal layers, since the router's clock layer range applies only to the
+nets above the leaves. The clock stage therefore moves every leaf buffer
+that stands more than 10 um from the centre of its registers to that
+centre, before the first legalization and again after the hold repair's,
+when only the moved buffers are legalized and every other cell is held.
+The long wire is then the one above the leaf buffer, which has one load.
+The clock stage reports the widest leaf net box and the worst register
+clock slew at SS after the last legalization.
+
+The tree builder hangs the root gate on a leaf of the port's own tree,
+three buffers below the port, and pads that tree's other loads to the depth
+of the gated core below it. The clock stage moves the root gate onto the
+root buffer's output, and the branch balance then trims each delay chain by
+as many buffers as its registers lead the mean arrival of the registers
+below the chain's input, or of all the clock's registers for a chain above
+every gate.
 
 9 Scan
 ======

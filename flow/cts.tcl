@@ -226,6 +226,55 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # ---------------------------------------------------------------------------
+# Early gates
+# ---------------------------------------------------------------------------
+
+# The branch balance only takes buffers away, so the registers that the
+# tree builder clocks early stay early: in the first trial of run 12 the
+# balanced registers spread over 101 ps at SS, from 41 ps ahead of the
+# mean. A gate of the core clock with no gate or SRAM below it, whose
+# registers lead the mean of all registers, takes one BUFx12 at its clock
+# input for each 24 ps of lead (a delay buffer's step), at most four.
+proc pad_early_gates {corner} {
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk $corner]
+  set padded 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set name [$gate getName]
+    set vertex [lindex [[get_pins $name/CLK] vertices] 0]
+    if {[dict keys [::clock_arrival::at_vertex $vertex rise]] ne "clk"} {
+      continue
+    }
+    set registers [leaf_registers $gate]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set sum 0.0
+    foreach register $registers {
+      set sum [expr {$sum + [pin_latency $register/CLK $corner]}]
+    }
+    set lead [expr {$mean - $sum / [llength $registers]}]
+    set count [expr {min(4, int(round($lead / 24.0)))}]
+    if {$count <= 0} {
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      add_gate_buffer $gate "${name}_pad_$index"
+    }
+    puts [format "early %-40s %4d registers %5.1f ps ahead, %d buffers" \
+      $name [llength $registers] $lead $count]
+    incr padded $count
+  }
+  return $padded
+}
+
+set gates_padded [pad_early_gates slow]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Long leaf nets
 # ---------------------------------------------------------------------------
 
@@ -591,6 +640,7 @@ puts $channel [format "%-38s %10d" "skew and second repair cells" [expr {$cells_
 puts $channel [format "%-38s %10d" "hold buffers" [expr {$cells_hold - $cells_skew}]]
 puts $channel [format "%-38s %10d" "cells (no taps)" [count_cells]]
 puts $channel [format "%-38s %10d" "delay buffers removed" $delay_removed]
+puts $channel [format "%-38s %10d" "buffers ahead of early gates" $gates_padded]
 puts $channel [format "%-38s %10d" "SRAM clock buffers" $sram_buffers]
 puts $channel [format "%-38s %10d" "long leaf nets split" $leaves_split]
 puts $channel [format "%-38s %10d" "leaf buffers centred" $leaves_centred]

@@ -12,39 +12,6 @@
 # whose registers capture misses, where the paths onwards from them have
 # time to spare, takes delay buffers at its clock input. Each moves by as
 # many steps as the miss needs, within the slack on the other side.
-proc leaf_registers {gate} {
-  set registers {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} {
-        continue
-      }
-      set inst [$pin getInst]
-      set master [[$inst getMaster] getName]
-      # The tree builder's dummy loads balance a branch and clock nothing
-      if {[string match clkload* [$inst getName]]} {
-        continue
-      }
-      if {[string match ICG* $master] || [[$inst getMaster] isBlock]} {
-        return ""
-      }
-      if {[string match SDF* $master] || [string match DFF* $master]} {
-        lappend registers [$inst getName]
-      } elseif {[string match BUF* $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } else {
-        return ""
-      }
-    }
-  }
-  return $registers
-}
 
 proc worst_pin_slack {registers pin property} {
   set worst 1e30
@@ -128,21 +95,6 @@ proc leaf_gates {} {
   return $gates
 }
 
-proc add_gate_buffer {gate name} {
-  set block [ord::get_db_block]
-  set pin [$gate findITerm CLK]
-  set input [$pin getNet]
-  set box [$gate getBBox]
-  set buffer [odb::dbInst_create $block $::buffer_master $name]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  $pin disconnect
-  $pin connect $output
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-}
 
 proc remove_gate_buffer {gate} {
   set pin [$gate findITerm CLK]
@@ -167,8 +119,6 @@ proc hoist_gate {gate} {
   $pin connect $input
   return 1
 }
-
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 set skew_port_registers [port_registers]
 puts "useful skew: [dict size $skew_port_registers] registers on port paths stay"
