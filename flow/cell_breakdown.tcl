@@ -146,9 +146,10 @@ proc name_kind {name} {
     {^delaybuf_}                  delay
     {_ram_clock_[0-9]+$}          sram_clock
     {_skew_[0-9]+$}               skew
+    {_pad_[0-9]+$}                pad
     {^hold[0-9]+$}                hold
     {^rebuffer[0-9]+$}            rebuffer
-    {^split[0-9]+$}               rebuffer
+    {^split[0-9]*$}               rebuffer
     {^clone[0-9]+$}               clone
     {^(load_slew|wire|max_cap|fanout|max_length)[0-9]+$} electrical
     {^place[0-9]+$}               global
@@ -279,11 +280,14 @@ expect "clock-stage hold buffers" [count $added 4_2_cts.hold] \
   [report_value $build/cts.rpt "hold buffers"]
 expect "clock tree cells" [expr {[count $added 4_2_cts.tree] + [count $added 4_2_cts.load] \
   + [count $added 4_2_cts.delay] + [count $added 4_2_cts.sram_clock] \
-  + [count $added 4_2_cts.split]}] [report_value $build/cts.rpt "clock tree cells"]
+  + [count $added 4_2_cts.split] + [count $added 4_2_cts.pad]}] \
+  [report_value $build/cts.rpt "clock tree cells"]
 expect "SRAM clock buffers" [count $added 4_2_cts.sram_clock] \
   [report_value $build/cts.rpt "SRAM clock buffers"]
 expect "leaf split copies" [count $added 4_2_cts.split] \
   [report_value $build/cts.rpt "long leaf nets split"]
+expect "early gate buffers" [count $added 4_2_cts.pad] \
+  [report_value $build/cts.rpt "buffers ahead of early gates"]
 expect "useful-skew buffers" [count $added 4_2_cts.skew] \
   [report_value $build/cts.rpt "useful-skew buffers"]
 expect "ECO cells" [lindex [stage_change 5_1_global_route 6_1_eco] 0] \
@@ -531,6 +535,7 @@ set rows {
   4_2_cts.load        "Clock stage, dummy loads (clkload*)"
   4_2_cts.delay       "Clock stage, latency buffers (delaybuf_*)"
   4_2_cts.sram_clock  "Clock stage, SRAM clock buffers (*_ram_clock_N)"
+  4_2_cts.pad         "Clock stage, buffers ahead of early gates (*_pad_N)"
   4_2_cts.split       "Clock stage, leaf split copies (*_split)"
   4_2_cts.skew        "Clock stage, useful-skew buffers (*_skew_N)"
   4_2_cts.rebuffer    "Clock stage, setup repair, rebuffering"
