@@ -155,6 +155,7 @@ proc name_kind {name} {
     {^place[0-9]+$}               global
     {^(input|output)[0-9]+$}      port
     {^scan_in_buffer_[0-9]+$}     scan_in
+    {^scan_(en|mode)_port_buffer$} scan_control
   } {
     if {[regexp $pattern $name]} {
       return $kind
@@ -292,6 +293,8 @@ expect "useful-skew buffers" [count $added 4_2_cts.skew] \
   [report_value $build/cts.rpt "useful-skew buffers"]
 expect "ECO cells" [lindex [stage_change 5_1_global_route 6_1_eco] 0] \
   [report_value $build/eco.rpt "buffers added"]
+expect "scan control port buffers" [count $added 4_1_scan.scan_control] \
+  [report_value $build/scan.rpt "test control port buffers"]
 expect "scan-stitch tie cells removed" [lindex [stage_change 3_place 4_1_scan] 1] \
   [report_value $build/scan.rpt "tie cells removed"]
 expect "synthesized cells" [expr {$synthesized - [stage_size 2_3_pdn]}] \
@@ -530,6 +533,7 @@ set rows {
   3_place.rebuffer    "Placement, setup repair, rebuffering (rebuffer*)"
   3_place.clone       "Placement, setup repair, cloning (clone*)"
   4_1_scan.scan_in    "Scan stitching, scan input buffers"
+  4_1_scan.scan_control "Scan stitching, scan_en and scan_mode port buffers"
   4_1_scan.electrical "Scan stitching, repair_design (wire*, load_slew*)"
   4_2_cts.tree        "Clock stage, tree buffers (clkbuf_*)"
   4_2_cts.load        "Clock stage, dummy loads (clkload*)"

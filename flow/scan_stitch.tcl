@@ -350,6 +350,37 @@ if {$stitched != $total} {
 }
 
 # ---------------------------------------------------------------------------
+# Test control ports
+# ---------------------------------------------------------------------------
+
+# Placement's port buffering skips inputs under case analysis in the
+# functional mode, so scan_en and scan_mode drove their loads straight
+# from the port, and the repair below left flops on scan_en's port net
+# (run 13). Each takes a buffer at its pin, which drives every former
+# load, and the repair then buffers the fanout behind it.
+set control_buffers 0
+foreach name {scan_en scan_mode} {
+  set port [$block findBTerm $name]
+  set port_net [$port getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 0} {
+    error "scan_stitch: $name drives nothing"
+  }
+  set box [$port getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_port_buffer"]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_buffered"]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  incr control_buffers
+}
+
+# ---------------------------------------------------------------------------
 # Electrical repair and legalization
 # ---------------------------------------------------------------------------
 
@@ -413,6 +444,7 @@ puts $channel [format "%-28s %10d" "clk flops" [llength [dict get $flops clk]]]
 puts $channel [format "%-28s %10d" "pclk flops" [llength [dict get $flops pclk]]]
 puts $channel [format "%-28s %10d" "synchronizer pairs" [dict size $second_stage]]
 puts $channel [format "%-28s %10d" "tie cells removed" $removed_ties]
+puts $channel [format "%-28s %10d" "test control port buffers" $control_buffers]
 puts $channel [format "%-28s %10.1f" "WNS, flow mode (ps)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $channel [format "%-28s %10.1f" "TNS, flow mode (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $channel [format "%-28s %10.1f" "worst hold slack (ps)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
