@@ -428,6 +428,23 @@ set leaves_split [split_long_leaves 40]
 set leaves_centred [llength [centre_leaf_buffers 10]]
 estimate_parasitics -placement
 
+# A centred leaf buffer lengthens the wire above it, and a split adds a
+# load there, so the registers below come later than the balance left
+# them. In run 14 the first capture gate's registers, which take the
+# spectrum port, came 48 ps after the register mean at SS on the clock
+# stage's estimate, against 47.05 ps of port skew. The balance runs again
+# on the tree as it now stands.
+set delay_removed_late 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set removed [balance_branches slow]
+  estimate_parasitics -placement
+  incr delay_removed_late $removed
+  if {$removed == 0} {
+    break
+  }
+}
+incr delay_removed $delay_removed_late
+
 # ---------------------------------------------------------------------------
 # SRAM clocks
 # ---------------------------------------------------------------------------
@@ -640,6 +657,7 @@ puts $channel [format "%-38s %10d" "skew and second repair cells" [expr {$cells_
 puts $channel [format "%-38s %10d" "hold buffers" [expr {$cells_hold - $cells_skew}]]
 puts $channel [format "%-38s %10d" "cells (no taps)" [count_cells]]
 puts $channel [format "%-38s %10d" "delay buffers removed" $delay_removed]
+puts $channel [format "%-38s %10d" "of them after the leaf moves" $delay_removed_late]
 puts $channel [format "%-38s %10d" "buffers ahead of early gates" $gates_padded]
 puts $channel [format "%-38s %10d" "SRAM clock buffers" $sram_buffers]
 puts $channel [format "%-38s %10d" "long leaf nets split" $leaves_split]
