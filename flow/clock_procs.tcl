@@ -84,3 +84,44 @@ proc add_gate_buffer {gate name} {
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
 }
+
+# Registers on port paths must stay within 5% of the period of the mean
+# arrival (the sign-off limit on port skew)
+proc port_registers {} {
+  set registers [dict create]
+  set inputs [get_ports -filter "direction == input" {sp_* apb_*}]
+  set outputs [get_ports -filter "direction == output" {tp_* apb_*}]
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 20000 \
+                  -endpoint_path_count 1 -slack_max 1e9] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 20000 \
+                  -endpoint_path_count 20000 -unique_paths_to_endpoint -slack_max 1e9] {
+    lappend pins [get_property $path startpoint]
+  }
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  return $registers
+}
+
+# Moves the gate's clock input to the input of the buffer that drives it
+proc hoist_gate {gate} {
+  set pin [$gate findITerm CLK]
+  set driver [driver_of [$pin getNet]]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set input [[$driver findITerm A] getNet]
+  $pin disconnect
+  $pin connect $input
+  return 1
+}

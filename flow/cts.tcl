@@ -446,6 +446,70 @@ for {set pass 0} {$pass < 2} {incr pass} {
 incr delay_removed $delay_removed_late
 
 # ---------------------------------------------------------------------------
+# Port gates
+# ---------------------------------------------------------------------------
+
+# Registers on port paths must arrive within 5% of the period of the
+# register mean. A chain above several gates cannot bring one of them back
+# alone: in run 14 the first capture gate shared its chain with three
+# other capture gates, whose registers stood within 12 ps of the mean,
+# while its own came 48 ps after it through a deeper tree below the gate.
+# A gate of clk with no gate or SRAM below it, whose registers include one
+# on a port path and lag the mean by more than half the step of the buffer
+# that drives the gate, moves up the tree one buffer at a time, at most
+# four.
+proc align_port_gates {corner} {
+  set ports [port_registers]
+  set mean [mean_clock_arrival clk $corner]
+  set hoisted 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set name [$gate getName]
+    set vertex [lindex [[get_pins $name/CLK] vertices] 0]
+    if {[dict keys [::clock_arrival::at_vertex $vertex rise]] ne "clk"} {
+      continue
+    }
+    set registers [leaf_registers $gate]
+    set on_port 0
+    foreach register $registers {
+      if {[dict exists $ports $register]} {
+        set on_port 1
+        break
+      }
+    }
+    if {!$on_port} {
+      continue
+    }
+    for {set move 0} {$move < 4} {incr move} {
+      set sum 0.0
+      foreach register $registers {
+        set sum [expr {$sum + [pin_latency $register/CLK $corner]}]
+      }
+      set lag [expr {$sum / [llength $registers] - $mean}]
+      set driver [driver_of [[$gate findITerm CLK] getNet]]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set driver_name [$driver getName]
+      set step [expr {[pin_latency $driver_name/Y $corner] - [pin_latency $driver_name/A $corner]}]
+      if {$lag <= $step / 2.0} {
+        break
+      }
+      hoist_gate $gate
+      estimate_parasitics -placement
+      incr hoisted
+      puts [format "port gate %-40s %4d registers %5.1f ps after the mean, up past %s" \
+        $name [llength $registers] $lag $driver_name]
+    }
+  }
+  return $hoisted
+}
+
+set port_gate_moves [align_port_gates slow]
+
+# ---------------------------------------------------------------------------
 # SRAM clocks
 # ---------------------------------------------------------------------------
 
@@ -658,6 +722,7 @@ puts $channel [format "%-38s %10d" "hold buffers" [expr {$cells_hold - $cells_sk
 puts $channel [format "%-38s %10d" "cells (no taps)" [count_cells]]
 puts $channel [format "%-38s %10d" "delay buffers removed" $delay_removed]
 puts $channel [format "%-38s %10d" "of them after the leaf moves" $delay_removed_late]
+puts $channel [format "%-38s %10d" "port gate moves up" $port_gate_moves]
 puts $channel [format "%-38s %10d" "buffers ahead of early gates" $gates_padded]
 puts $channel [format "%-38s %10d" "SRAM clock buffers" $sram_buffers]
 puts $channel [format "%-38s %10d" "long leaf nets split" $leaves_split]

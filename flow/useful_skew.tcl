@@ -42,35 +42,8 @@ proc gate_slacks {gate registers} {
   list $capture [worst_pin_slack $registers QN slack_max]
 }
 
-# Registers on port paths must stay within 5% of the period of the mean
-# arrival (the sign-off limit on port skew), so gates that clock any of
-# them are left where the tree put them.
-proc port_registers {} {
-  set registers [dict create]
-  set inputs [get_ports -filter "direction == input" {sp_* apb_*}]
-  set outputs [get_ports -filter "direction == output" {tp_* apb_*}]
-  set pins {}
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 20000 \
-                  -endpoint_path_count 1 -slack_max 1e9] {
-    lappend pins [get_property $path endpoint]
-  }
-  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 20000 \
-                  -endpoint_path_count 20000 -unique_paths_to_endpoint -slack_max 1e9] {
-    lappend pins [get_property $path startpoint]
-  }
-  foreach pin $pins {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst ne "NULL"} {
-      dict set registers [$inst getName] 1
-    }
-  }
-  return $registers
-}
-
+# Gates that clock a register on a port path are left where the clock
+# stage put them, since the port budgets count from the mean arrival
 proc leaf_gates {} {
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -105,19 +78,6 @@ proc remove_gate_buffer {gate} {
   $pin connect $input
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
-}
-
-# Moves the gate's clock input to the input of the buffer that drives it
-proc hoist_gate {gate} {
-  set pin [$gate findITerm CLK]
-  set driver [driver_of [$pin getNet]]
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    return 0
-  }
-  set input [[$driver findITerm A] getNet]
-  $pin disconnect
-  $pin connect $input
-  return 1
 }
 
 set skew_port_registers [port_registers]
