@@ -212,6 +212,11 @@ block without a register, from ``apb_paddr`` through the read data select to
 both APB budgets in one ``pclk`` period, with +37.9 ps of slack. In mode
 ``shift`` every port path has positive slack, the least being +37.9 ps of
 setup on the same APB path and +27.6 ps of hold at FF on ``scan_in[4]``.
+These ``shift`` figures were taken with the SDC of run 11, which held
+``scan_en`` at 1 at the port. OpenSTA then disables each clock gate's
+rising arc, so only the registers outside the gates (68 of 9,596) were
+clocked there, and the figures cover only those. The SDC now holds the
+scan flops' SE pins at 1 instead, and the figures are to be taken again.
 
 4 Scan
 ======

@@ -18,38 +18,52 @@ the placed cells of run 04 by unit.
 
 ## Status
 
-The block is **not signed off**. Figures below come from run 11 in
-[runs/](runs/), the first `make signoff RECORD=--record` from a clean clone
-(its stages are those of commit 0b6733a, pulled in before the stage that
-each later commit changes), which built the layout,
-ran the whole sign-off and then the project's checks. The RTL is frozen
-(section 14.1 of the specification); its one change since, in the
-accumulator, has its reason in its commit.
+The block is **not signed off**. The last whole sign-off run is run 11
+(commit 0b6733a, [runs/11_useful_skew.rst](runs/11_useful_skew.rst)),
+whose figures the targets table below keeps. It passed lock, design,
+bench, coverage, mutants, gatesim, size, equivalence, structure,
+crossings, placement, macros, grid, routing, power, IR drop, LVS,
+corners, parasitics, SDC, constraints, exceptions and goals; slack, rtl
+and drc failed only on stale rows of `signoff/pending` and passed on the
+same layout once those rows were removed; clocks and electrical stayed
+open.
 
-Closed, by the whole sign-off run on run 11: lock, design, bench, coverage,
-mutants, gatesim, size, equivalence, structure, crossings, placement,
-macros, grid, routing, power, IR drop, LVS, corners, parasitics, SDC,
-constraints, exceptions and goals. Slack, rtl and drc failed in that run
-only on rows of `signoff/pending` that had nothing left to hold: every
-setup and hold slack is positive in both modes at every corner (setup +14.7
-ps at SS, hold +0.5 ps at FF), the rtl check found no differing register,
-and the deck found no violation that it judges. Those rows are removed,
-and a run of slack, rtl, drc, clocks and electrical on the same layout
-against the new list passed the first three and left the last two open. The
-project's checks pass on run 11: scan shift through all nine chains, idle
-and tracking power ratios, gating and SLVT shares, SRAM clock offsets. The
-four-state power-up run passes on the RTL.
+Since then the clock stage was rebuilt at the causes found in run 11 and
+in the runs after it (specification, sections 8.5 and 8.6): the root gate
+hangs on the root buffer, leaf buffers stand at the centre of their
+registers after the last legalization, early leaf gates are padded, the
+branches are balanced again after the leaf moves, and a late gate of port
+registers moves up the tree. Scan stitching buffers `scan_en` and
+`scan_mode` at their pins, and the ECO's design repair keeps a slew margin
+for its reroute.
 
-Open (each item stands in `signoff/pending` with its figure):
-- `clocks`: clock slew of 142.8 ps against 60 ps at TT on 19 capture
-  register clock pins, and port skew of up to 52.8 ps against 47.1 ps on 12
-  of 560 port registers. Most of both come from one leaf net of the first
-  capture gate, whose eleven registers span 24 by 55 um and whose wire runs
-  on M2 and M3. The hold repair's legalization, which may move a cell far
-  at the SRAM inputs, is the likely cause, but this is not confirmed.
-- `electrical`: one pin at 0.323 ns of slew against 0.32 ns at SS.
-- Register spread at SS of 132.0 ps against the 80 ps budget, from the
-  useful-skew moves, and 70,490 placed cells against about 50,000.
+Runs of this round, each `make signoff RECORD=--record` from a clean clone:
+
+- Run 13 (commit 6fca5b3, [runs/13_centred_leaves.rst](runs/13_centred_leaves.rst))
+  built the layout and the views, then stopped at the cell breakdown on a
+  cell name that it did not know (fixed). Sign-off's slack, clocks and
+  electrical on its layout: the clock slew limit that run 11 missed is
+  met, and so is the pin slew limit; setup misses by 4.9 ps at SS on three
+  lane product registers, port skew is up to 59.0 ps against 47.05 ps at
+  SS on 31 of 560 port registers (the first capture gate), and `scan_en`
+  has no port buffer.
+- Run 14 (commit 8265975, with early gates padded) is recorded in
+  [runs/14_early_gates.rst](runs/14_early_gates.rst).
+- Run 18 (commit d777cb8, with every fix above) was started as the run of
+  record and had not ended when this page was written; no figure here
+  comes from it.
+
+[runs/12_clock_trials.rst](runs/12_clock_trials.rst) gives the clock-stage
+trials that chose the early-gate padding.
+
+Open (each stands in `signoff/pending` with its figure):
+- `slack`: setup -4.9 ps at SS in run 13.
+- `clocks`: port skew of 59.0 ps at SS in run 13; the port-gate move is
+  untried beyond the clock stage.
+- `electrical`: `scan_en` without a port buffer in run 13; fixed at scan
+  stitching, untried beyond it.
+- The balanced group's spread at SS: 101.3 ps on the clock stage's
+  estimate in run 13 against the 80 ps budget.
 
 ## Known weaknesses
 
@@ -69,6 +83,15 @@ Open (each item stands in `signoff/pending` with its figure):
   order of flops, and shifts both clocks in phase.
 - The scan flop and clock gate models of the scan shift and power checks
   are hand-written, and the clock gate model stands in two places.
+- The split of a long leaf net cuts at the median position along the long
+  side, not at the widest gap, so one copy can serve an outlier register
+  37 um from the rest (run 13; slew within its limit).
+- The balanced group of the clock tree spreads over about 100 ps at SS
+  against the 80 ps budget; the deepest unit-gate branches set it.
+- In OpenSTA a constant 1 at a clock gate's SE disables the gate's
+  unconditioned rising arc, so the shift-mode SDC holds the scan flops'
+  SE at 1 and leaves the gates' SE free. The shift-mode figures of the
+  integration notes were taken before this change, on run 11.
 - A Verilator build of the bench with default C++ optimization takes over 20
   minutes outside `signoff`, because every bench task is inlined into one
   coroutine. `signoff` builds it in about two minutes.
@@ -142,7 +165,8 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts` | Flow stages up to the clock tree; each reruns only when the content of its inputs changes |
 | `make global-route`, `route`, `eco`, `final`, `gds` | Routing, the ECO on the routed database, fill and final views, the GDS stream |
-| `make views` | Liberty at three corners, LEF and SDC for hand-off, and the GDS |
+| `make views` | Hand-off views under `build/ted/views`: Liberty for each mode at SS, TT and FF (one corner a session, no driving cells), the abstract LEF, the hand-off SDC of each mode, the netlists with and without supply pins, the SPEF and the GDS |
+| `make check-views` | The Liberty models against flat timing at SS and FF in both modes, the LEF against the final database; with a `-fault` case that must fail |
 | `make signoff` | Builds the GDS and views, then runs the whole sign-off and the project's checks on the final layout |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
