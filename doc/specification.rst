@@ -778,9 +778,22 @@ The tree builder hangs the root gate on a leaf of the port's own tree,
 three buffers below the port, and pads that tree's other loads to the depth
 of the gated core below it. The clock stage moves the root gate onto the
 root buffer's output, and the branch balance then trims each delay chain by
-as many buffers as its registers lead the mean arrival of the registers
-below the chain's input, or of all the clock's registers for a chain above
+as many buffers as its registers lag the mean arrival of the other
+registers below the chain's input, or of all the clock's registers for a chain above
 every gate.
+
+The branch balance only removes buffers, so registers that the tree
+builder clocks early stay early. Each gate of ``clk`` with no gate or SRAM
+below it, whose registers lead the register mean at SS, takes one BUFx12
+at its clock input for each 24 ps of lead, rounded, at most four. The branches are
+balanced again after the leaf buffers move, since a centred leaf buffer
+lengthens the wire above it.
+
+Registers on port paths must arrive within 5% of the period of the
+register mean (47.05 ps). A chain of delay buffers above several gates
+cannot bring one of them back alone, so a gate of port registers whose
+registers lag the mean by more than half the step of the buffer that
+drives it moves up the tree past that buffer, one at a time, at most four.
 
 9 Scan
 ======

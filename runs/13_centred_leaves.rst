@@ -97,6 +97,8 @@ of run 14 (the same tree code with early gates padded), its 64 registers
 came 48 ps after the register mean at SS and the other seven capture
 gates' within 12 ps of it. The leaf buffers below that gate had been
 moved to the centre of their registers, up to 77 um from the buffer above
-them, after the branch balance had trimmed the chain. That the longer
-wires came after the balance is the likely cause; section 5 gives the
-trial. The balance now runs again after the leaf moves (e989f28).
+them, after the branch balance had trimmed the chain. A second balance
+after the leaf moves (e989f28) left this gate as it was, since its chain
+also serves three capture gates near the mean. The gate of such port
+registers now moves up the tree (d777cb8); the record of run 14, section
+5, gives the trial of both.

@@ -47,8 +47,13 @@ Runs of this round, each `make signoff RECORD=--record` from a clean clone:
   lane product registers, port skew is up to 59.0 ps against 47.05 ps at
   SS on 31 of 560 port registers (the first capture gate), and `scan_en`
   has no port buffer.
-- Run 14 (commit 8265975, with early gates padded) is recorded in
-  [runs/14_early_gates.rst](runs/14_early_gates.rst).
+- Run 14 (commit 8265975, with early gates padded,
+  [runs/14_early_gates.rst](runs/14_early_gates.rst)) stopped at the same
+  step. On its layout sign-off's slack passed (setup +8.2 ps at SS, hold
+  +7.2 ps at the worst corner, both modes, every corner), the clock slew
+  and pin slew limits held, and two misses stayed: port skew of 56.3 ps
+  at SS and 47.9 ps at TT against 47.05 ps, on the first capture gate's
+  registers, and `scan_en` without a port buffer.
 - Run 18 (commit d777cb8, with every fix above) was started as the run of
   record and had not ended when this page was written; no figure here
   comes from it.
@@ -57,13 +62,15 @@ Runs of this round, each `make signoff RECORD=--record` from a clean clone:
 trials that chose the early-gate padding.
 
 Open (each stands in `signoff/pending` with its figure):
-- `slack`: setup -4.9 ps at SS in run 13.
-- `clocks`: port skew of 59.0 ps at SS in run 13; the port-gate move is
-  untried beyond the clock stage.
-- `electrical`: `scan_en` without a port buffer in run 13; fixed at scan
-  stitching, untried beyond it.
+- `clocks`: port skew of 56.3 ps at SS in run 14, from the first capture
+  gate; the move of a late port gate up the tree (run 18's code) brought
+  it to the mean on the clock stage's estimate, and is untried beyond it.
+- `electrical`: `scan_en` without a port buffer in runs 13 and 14; buffered
+  at scan stitching in run 18's code, tried on that stage alone.
 - The balanced group's spread at SS: 101.3 ps on the clock stage's
   estimate in run 13 against the 80 ps budget.
+- No run of this round has run the whole sign-off: the checks other than
+  slack, clocks and electrical stand at run 11.
 
 ## Known weaknesses
 
@@ -86,6 +93,9 @@ Open (each stands in `signoff/pending` with its figure):
 - The split of a long leaf net cuts at the median position along the long
   side, not at the widest gap, so one copy can serve an outlier register
   37 um from the rest (run 13; slew within its limit).
+- The scan stage does not repeat: runs 13 and 14 gave different scan
+  databases from placed databases equal byte for byte, so two runs of one
+  commit need not give the same layout.
 - The balanced group of the clock tree spreads over about 100 ps at SS
   against the 80 ps budget; the deepest unit-gate branches set it.
 - In OpenSTA a constant 1 at a clock gate's SE disables the gate's
@@ -155,9 +165,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 21 min 14 s at commit e6c7750
-(`ci: 8 passed, 0 failed`), just over the 20-minute aim since coverage
-joined the sign-off step.
+A clean clone with an empty HOME ran it in 16 min 19 s at commit 68e3577
+(`ci: 8 passed, 0 failed`), while a layout run and a sign-off run shared
+the machine.
 
 Other targets:
 
@@ -183,7 +193,9 @@ spread. Every fault case failed as it must.
 
 Sign-off that the `signoff` command does not make is covered by the
 project's own scripts: the scan shift simulation, the four-state run, the
-power ratios, and the gating, SLVT and clock tree targets. The design is
-flat, so no timing across levels is run.
+power ratios, the gating, SLVT and clock tree targets, and the check of
+the hand-off views against flat timing and the final database. `make
+signoff` builds the views and the cell breakdown first, and stops if
+either fails. The design is flat, so no timing across levels is run.
 
 `build/` holds every result and is not committed.
