@@ -54,21 +54,26 @@ Runs of this round, each `make signoff RECORD=--record` from a clean clone:
   and pin slew limits held, and two misses stayed: port skew of 56.3 ps
   at SS and 47.9 ps at TT against 47.05 ps, on the first capture gate's
   registers, and `scan_en` without a port buffer.
-- Run 18 (commit d777cb8, with every fix above) was started as the run of
-  record and had not ended when this page was written; no figure here
-  comes from it.
+- Run 18 (commit d777cb8, with every fix above,
+  [runs/18_port_gates.rst](runs/18_port_gates.rst)) was started as the run
+  of record and was in detailed routing when this page was written. Its
+  clock stage ended at WNS +9.3 ps, TNS 0, with every capture gate's
+  registers within 9.9 ps of the register mean at SS and the balanced
+  group spread over 89.2 ps, on the stage's estimate; its global-route
+  repair ended at WNS -0.9 ps on one endpoint, hold +5.0 ps at FF, with
+  no overflow.
 
 [runs/12_clock_trials.rst](runs/12_clock_trials.rst) gives the clock-stage
 trials that chose the early-gate padding.
 
 Open (each stands in `signoff/pending` with its figure):
 - `clocks`: port skew of 56.3 ps at SS in run 14, from the first capture
-  gate; the move of a late port gate up the tree (run 18's code) brought
-  it to the mean on the clock stage's estimate, and is untried beyond it.
+  gate; the move of a late port gate up the tree brought it within 9.9 ps
+  of the mean on run 18's clock stage estimate, not yet routed.
 - `electrical`: `scan_en` without a port buffer in runs 13 and 14; buffered
-  at scan stitching in run 18's code, tried on that stage alone.
-- The balanced group's spread at SS: 101.3 ps on the clock stage's
-  estimate in run 13 against the 80 ps budget.
+  at scan stitching in run 18, not yet routed.
+- The balanced group's spread at SS: 89.2 ps on run 18's clock stage
+  estimate (101.3 ps in run 13) against the 80 ps budget.
 - No run of this round has run the whole sign-off: the checks other than
   slack, clocks and electrical stand at run 11.
 
