@@ -10,6 +10,6 @@ run,commit,stage,lanes,synth_cells,placed_cells,utilization_pct,wns_ps,tns_ps,ho
 09_first_route,602552e,final,4,51395,68408,61.1,-47.4,-541.8,-15.6,0,18952,10286.5,23.4,first routed layout; no router marker; ECO swaps threshold flavours only (590 to SLVT and 50 to LVT); its database lost the router's patches; drc is sign-off's marker count; hold is FF
 10_signoff,b5c222c,final,4,51395,68408,61.1,-47.4,-541.8,-15.6,0,2,10286.5,23.4,run 09 ECO and final stages repeated with the routing stage's SPEF; patches kept; whole sign-off run with --record; drc counts the two M5.S.1 markers at the clock pin
 11_useful_skew,0b6733a,final,4,51602,70490,61.7,14.7,0.0,0.5,0,0,10456.9,19.9,make signoff from a clean clone; useful skew at leaf gates (fetch lane gate 105 ps earlier); 12 leaf nets split; ECO of 351 hold buffers with a full reroute; figures from the whole sign-off run; hold is FF; clock slew 142.8 ps at TT and port skew 52.8 ps open
-13_centred_leaves,6fca5b3,final,4,51602,70320,,-4.9,-8.8,1.1,0,0,10449.2,,root gate on the root buffer; leaf buffers centred; make signoff stopped at the cell breakdown; wns, tns and hold from sign-off slack (hold at the worst corner); drc is the router's marker count; clock slew met; port skew 59.0 ps and the scan_en port buffer open
+13_centred_leaves,6fca5b3,final,4,51602,70320,,-4.9,-8.8,1.1,0,0,10449.2,,root gate on the root buffer; leaf buffers centred; make signoff stopped at the cell breakdown; wns and tns and hold from sign-off slack (hold at the worst corner); drc is the router's marker count; clock slew met; port skew 59.0 ps and the scan_en port buffer open
 14_early_gates,8265975,final,4,51602,70458,,8.2,0.0,7.2,0,0,10452.1,,early leaf gates padded; make signoff stopped at the cell breakdown; slack passed in sign-off (wns and hold at the worst corner); drc is the router's marker count; port skew 56.3 ps and the scan_en port buffer open
 18_port_gates,d777cb8,global_route,4,51602,69477,,-0.9,-0.9,5.0,0,,,,scan_en and scan_mode buffered; port gate moved up twice; clock stage WNS +9.3 ps; figures of the global-route repair in the flow's mode (hold at FF); in detailed routing when this round ended
