@@ -52,16 +52,16 @@ $(BUILD_DIR)/2_3_pdn.inputs: $(BUILD_DIR)/2_2_scan.odb FORCE
 	$(call stamp,flow/pdn.tcl flow/platform.tcl $(BUILD_DIR)/2_2_scan.odb)
 
 $(BUILD_DIR)/3_place.inputs: $(BUILD_DIR)/2_3_pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/platform.tcl constraints/ted.sdc $(BUILD_DIR)/2_3_pdn.odb,SIGNOFF_MODE=$(PLACE_MODE))
+	$(call stamp,flow/place.tcl flow/platform.tcl flow/mirror.tcl constraints/ted.sdc $(BUILD_DIR)/2_3_pdn.odb,SIGNOFF_MODE=$(PLACE_MODE))
 
 $(BUILD_DIR)/4_1_scan.inputs: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,flow/scan_stitch.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/3_place.odb,SIGNOFF_MODE=$(LATE_MODE))
+	$(call stamp,flow/scan_stitch.tcl flow/mirror.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/3_place.odb,SIGNOFF_MODE=$(LATE_MODE))
 
 $(BUILD_DIR)/4_2_cts.inputs: $(BUILD_DIR)/4_1_scan.odb FORCE
-	$(call stamp,flow/cts.tcl flow/clock_procs.tcl flow/useful_skew.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/4_1_scan.odb,SIGNOFF_MODE=$(LATE_MODE))
+	$(call stamp,flow/cts.tcl flow/clock_procs.tcl flow/useful_skew.tcl flow/mirror.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/4_1_scan.odb,SIGNOFF_MODE=$(LATE_MODE))
 
 $(BUILD_DIR)/5_1_global_route.inputs: $(BUILD_DIR)/4_2_cts.odb FORCE
-	$(call stamp,flow/global_route.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/4_2_cts.odb,SIGNOFF_MODE=$(LATE_MODE))
+	$(call stamp,flow/global_route.tcl flow/mirror.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/4_2_cts.odb,SIGNOFF_MODE=$(LATE_MODE))
 
 $(BUILD_DIR)/5_2_detail_route.inputs: $(BUILD_DIR)/5_1_global_route.odb FORCE
 	$(call stamp,flow/detail_route.tcl flow/corners.tcl $(BUILD_DIR)/5_1_global_route.odb)

@@ -5,6 +5,7 @@
 set build $::env(BUILD_DIR)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/corners.tcl
+source flow/mirror.tcl
 source flow/clock_procs.tcl
 read_db $build/4_1_scan.odb
 read_flow_sdc
@@ -565,7 +566,7 @@ foreach {pin net} $sram_clocks {
 estimate_parasitics -placement
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 set cells_tree [count_cells]
 
 # ---------------------------------------------------------------------------
@@ -610,7 +611,7 @@ set cells_hold [count_cells]
 # The SRAM inputs draw their hold buffers into the full channel, so the
 # legalizer may look further than its default for a free site.
 detailed_placement -max_displacement {1000 200}
-optimize_mirroring
+mirror_cells
 
 # A leaf buffer that the legalizer moved away from its registers goes back
 # to their centre, and only the moved buffers are legalized again.

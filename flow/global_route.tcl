@@ -5,6 +5,7 @@
 set build $::env(BUILD_DIR)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/corners.tcl
+source flow/mirror.tcl
 read_db $build/4_2_cts.odb
 
 set ::clock_tree_built 1
@@ -69,7 +70,7 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
 global_route -start_incremental
 detailed_placement
-optimize_mirroring
+mirror_cells
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
 check_placement -verbose
 

@@ -5,6 +5,7 @@
 set build $::env(BUILD_DIR)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/platform.tcl
+source flow/mirror.tcl
 read_db $build/2_3_pdn.odb
 read_sdc constraints/ted.sdc
 
@@ -173,7 +174,7 @@ set names_repaired [cell_names]
 # ---------------------------------------------------------------------------
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
@@ -191,7 +192,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 repair_timing -setup -setup_margin 10
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 set names_timing [cell_names]
 

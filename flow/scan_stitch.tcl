@@ -5,6 +5,7 @@
 set build $::env(BUILD_DIR)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/corners.tcl
+source flow/mirror.tcl
 read_db $build/3_place.odb
 
 set db     [ord::get_db]
@@ -395,7 +396,7 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # ---------------------------------------------------------------------------

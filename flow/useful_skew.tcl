@@ -159,5 +159,5 @@ foreach line $skew_log {
   puts $line
 }
 detailed_placement
-optimize_mirroring
+mirror_cells
 estimate_parasitics -placement
