@@ -173,7 +173,9 @@ proc balance_branches {corner} {
   }
 
   set removed 0
-  foreach head [lsort -unique [dict values $heads]] {
+  # Heads in name order, not in the memory order of their handles
+  foreach head_name [lsort -unique [lmap head [dict values $heads] {$head getName}]] {
+    set head [[ord::get_db_block] findInst $head_name]
     if {![dict exists $head_sum [$head getName]]} {
       continue
     }

@@ -71,8 +71,9 @@ proc data_cells {path} {
         [string match {delaybuf*} [$inst getName]]} {
       continue
     }
-    lappend cells $inst
+    lappend cells [$inst getName]
   }
+  # Names, not handles, so that the order does not follow memory addresses
   lsort -unique $cells
 }
 
@@ -102,7 +103,8 @@ for {set round 0} {$round < 8} {incr round} {
   }
   set endpoints [llength $paths]
   set swaps 0
-  foreach inst [lsort -unique $cells] {
+  foreach name [lsort -unique $cells] {
+    set inst [[ord::get_db_block] findInst $name]
     set faster [flavour_master $inst SL]
     if {$faster ne ""} {
       $inst swapMaster $faster
@@ -126,15 +128,16 @@ for {set round 0} {$round < 4} {incr round} {
   set needs [dict create]
   foreach path $paths {
     set need [expr {-[get_property $path slack]}]
-    foreach inst [data_cells $path] {
-      if {![dict exists $needs $inst] || [dict get $needs $inst] < $need} {
-        dict set needs $inst $need
+    foreach name [data_cells $path] {
+      if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
+        dict set needs $name $need
       }
     }
   }
   set endpoints [llength $paths]
   set swaps 0
-  dict for {inst need} $needs {
+  dict for {name need} $needs {
+    set inst [[ord::get_db_block] findInst $name]
     set slower [flavour_master $inst L]
     if {$slower eq "" || [cell_setup_slack $inst] < 3 * $need + 20.0} {
       continue

@@ -72,8 +72,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tie nets are taken in name order: a list of odb handles sorts by
+# memory address, which changed the order of removal, and with it the
+# database's object numbering, from one session to the next.
 set removed 0
-foreach net [lsort -unique $ties] {
+foreach name [lsort -unique [lmap net $ties {$net getName}]] {
+  set net [$block findNet $name]
   set loads 0
   set drivers {}
   foreach pin [$net getITerms] {
