@@ -130,4 +130,33 @@ if {$corner eq "slow"} {
     $name {*}$arguments
   }
   write_sdc -no_timestamp -digits 3 $views/ted_$mode.sdc
+
+  # The shift mode holds each scan flop's SE at 1 in the block's SDC, since
+  # OpenSTA stops the clock at a gate whose SE is held (constraints, test
+  # mode). The hand-off SDC states the mode at the port instead, as a chip
+  # SDC does, and the integration notes give the caveat for OpenSTA.
+  if {$mode eq "shift"} {
+    set channel [open $views/ted_$mode.sdc]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    set held 0
+    foreach line $lines {
+      if {[regexp {^set_case_analysis 1 \[get_pins \{[^\}]*/SE\}\]$} $line]} {
+        incr held
+        continue
+      }
+      lappend kept $line
+      if {$line eq "set_case_analysis 1 \[get_ports {scan_mode}\]"} {
+        lappend kept "set_case_analysis 1 \[get_ports {scan_en}\]"
+      }
+    }
+    set flops [llength [get_cells -hierarchical -filter "ref_name =~ SDF*"]]
+    if {$held != $flops || [llength $kept] != [llength $lines] - $held + 1} {
+      error "views.tcl: $held SE pins held in the shift SDC, $flops scan flops"
+    }
+    set channel [open $views/ted_$mode.sdc w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+  }
 }

@@ -178,7 +178,16 @@ for load in $loads; do
   dir=$report/$load
   rm -rf "$dir"
   mkdir -p "$dir"
-  POWER_THREADS=1 POWER_OUT=$dir VCD=$build/loads/${activity[$load]}/activity.vcd \
+  # The bench's real variables (clock period, limits) leave real value
+  # changes in the dump, on which this OpenSTA's VCD reader stops with a
+  # stoll exception (OpenSTA issue 360, "read_vcd fails on stoll"). A
+  # gate-level netlist has no real nets, so the analysis reads a copy
+  # without the value changes that start with r.
+  vcd=$build/loads/${activity[$load]}/activity.vcd
+  [ -s "$vcd" ] || fail "no activity for $load: $vcd"
+  awk 'definitions && /^r/ { next } /\$enddefinitions/ { definitions = 1 } { print }' \
+    "$vcd" > "$dir/activity.vcd" || fail "cannot filter $vcd"
+  POWER_THREADS=1 POWER_OUT=$dir VCD=$dir/activity.vcd \
     timeout 1800 openroad -no_init -no_splash -exit -log "$dir/power.log" tests/power/power.tcl \
     > /dev/null 2>&1 &
   sessions[$load]=$!
