@@ -553,6 +553,26 @@ foreach round {0 1} {
     dict set arrival $round $pin [pin_latency [[$pin getInst] getName]/clk slow]
   }
 }
+# A branch that comes more than half a step after the mean loses its
+# second buffer: in runs 13, 14 and 18, u_mem_ax's gate stood late in the
+# tree and 119 um from its SRAM, and the branch came 41.9 to 45.7 ps after
+# the mean with two buffers, against the 40 ps of specification 8.5.
+proc drop_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set sram_late_drops 0
 foreach {pin net} $sram_clocks {
   set sram [[$pin getInst] getName]
   set latency [dict get $arrival 1 $pin]
@@ -562,8 +582,15 @@ foreach {pin net} $sram_clocks {
     add_clock_buffer $net "${sram}_clock_$index"
     incr sram_buffers
   }
-  puts [format "%-22s clock at %6.1f ps with 2 buffers, %4.1f ps a buffer, %d more, register mean %6.1f ps" \
-    $sram $latency $step $count $register_mean]
+  set dropped 0
+  if {$latency - $register_mean > $step / 2.0} {
+    drop_clock_buffer "${sram}_clock_1"
+    incr sram_buffers -1
+    incr sram_late_drops
+    set dropped 1
+  }
+  puts [format "%-22s clock at %6.1f ps with 2 buffers, %4.1f ps a buffer, %d more, %d dropped, register mean %6.1f ps" \
+    $sram $latency $step $count $dropped $register_mean]
 }
 estimate_parasitics -placement
 
@@ -728,6 +755,7 @@ puts $channel [format "%-38s %10d" "of them after the leaf moves" $delay_removed
 puts $channel [format "%-38s %10d" "port gate moves up" $port_gate_moves]
 puts $channel [format "%-38s %10d" "buffers ahead of early gates" $gates_padded]
 puts $channel [format "%-38s %10d" "SRAM clock buffers" $sram_buffers]
+puts $channel [format "%-38s %10d" "late SRAM branches, buffer dropped" $sram_late_drops]
 puts $channel [format "%-38s %10d" "long leaf nets split" $leaves_split]
 puts $channel [format "%-38s %10d" "leaf buffers centred" $leaves_centred]
 puts $channel [format "%-38s %10d" "leaf buffers centred again" [llength $recentred]]
