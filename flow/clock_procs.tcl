@@ -67,6 +67,48 @@ proc leaf_registers {gate} {
   return $registers
 }
 
+# The registers that a gate clocks through buffers alone, and those of
+# every gate below it. An SRAM below the gate makes both lists empty.
+proc gate_registers {gate} {
+  set direct {}
+  set below {}
+  set nets [list [list [[$gate findITerm GCLK] getNet] 1]]
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net own
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clkload* [$inst getName]]} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        return [list {} {}]
+      }
+      if {[string match ICG* $master]} {
+        if {[[$inst findITerm CLK] getNet] eq $net} {
+          lappend nets [list [[$inst findITerm GCLK] getNet] 0]
+        }
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        if {$own} {
+          lappend direct [$inst getName]
+        } else {
+          lappend below [$inst getName]
+        }
+      } elseif {[string match BUF* $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] $own]
+      }
+    }
+  }
+  list $direct $below
+}
+
 # A BUFx12 ahead of the gate's clock input
 proc add_gate_buffer {gate name} {
   set block [ord::get_db_block]
@@ -89,8 +131,10 @@ proc add_gate_buffer {gate name} {
 # arrival (the sign-off limit on port skew)
 proc port_registers {} {
   set registers [dict create]
-  set inputs [get_ports -filter "direction == input" {sp_* apb_*}]
-  set outputs [get_ports -filter "direction == output" {tp_* apb_*}]
+  # The scan ports count too: in run 18 the last flop of a chain, on its
+  # way to scan_out, missed the sign-off port skew in the functional mode.
+  set inputs [get_ports -filter "direction == input" {sp_* apb_* scan_in*}]
+  set outputs [get_ports -filter "direction == output" {tp_* apb_* scan_out*}]
   set pins {}
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 20000 \
                   -endpoint_path_count 1 -slack_max 1e9] {

@@ -36,6 +36,14 @@ set_thread_count 8
 # SRAM's view is typical only and its clock pin sits at the end of a long
 # buffered wire, so the flow's mode asks 20 ps more of hold at the SRAM
 # clock pins than the sign-off modes do.
+#
+# The core ports' delays refer to the register nearest the mean clock
+# arrival. Sign-off picks it in a session of one corner, the flow in one of
+# two, so the two can pick different registers: in run 18 sign-off's
+# reference stood 18.6 ps ahead of the mean at FF, and scan_in[1] missed
+# hold by 6.7 ps at FF and 2.9 ps at TT where the flow had left 5 ps. The
+# flow's mode therefore gives the core inputs a second, earlier arrival,
+# 25 ps ahead of the reference, for hold.
 proc read_flow_sdc {} {
   read_sdc constraints/ted.sdc
   if {$::env(SIGNOFF_MODE) eq "flow"} {
@@ -43,5 +51,7 @@ proc read_flow_sdc {} {
     set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x256"] \
       -filter "name == clk"]
     set_clock_uncertainty -hold 28 $sram_clocks
+    set core_inputs [get_ports {sp_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set_input_delay -min -25 {*}[at_mean_arrival clk] -add_delay $core_inputs
   }
 }

@@ -457,10 +457,13 @@ incr delay_removed $delay_removed_late
 # alone: in run 14 the first capture gate shared its chain with three
 # other capture gates, whose registers stood within 12 ps of the mean,
 # while its own came 48 ps after it through a deeper tree below the gate.
-# A gate of clk with no gate or SRAM below it, whose registers include one
-# on a port path and lag the mean by more than half the step of the buffer
-# that drives the gate, moves up the tree one buffer at a time, at most
-# four.
+# A gate of clk whose own registers (those it clocks through buffers
+# alone) include one on a port path and lag the mean by more than half the
+# step of the buffer that drives the gate moves up the tree one buffer at a
+# time, at most four, while no register below it comes more than 40 ps
+# ahead of the mean. In run 18 a gate with gates below it (u_det's, with
+# the last flop of a scan chain) stayed 53.6 ps late once routed, since the
+# move then took only gates without a gate below.
 proc align_port_gates {corner} {
   set ports [port_registers]
   set mean [mean_clock_arrival clk $corner]
@@ -474,7 +477,7 @@ proc align_port_gates {corner} {
     if {[dict keys [::clock_arrival::at_vertex $vertex rise]] ne "clk"} {
       continue
     }
-    set registers [leaf_registers $gate]
+    lassign [gate_registers $gate] registers below
     set on_port 0
     foreach register $registers {
       if {[dict exists $ports $register]} {
@@ -491,20 +494,24 @@ proc align_port_gates {corner} {
         set sum [expr {$sum + [pin_latency $register/CLK $corner]}]
       }
       set lag [expr {$sum / [llength $registers] - $mean}]
+      set earliest $mean
+      foreach register $below {
+        set earliest [expr {min($earliest, [pin_latency $register/CLK $corner])}]
+      }
       set driver [driver_of [[$gate findITerm CLK] getNet]]
       if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
         break
       }
       set driver_name [$driver getName]
       set step [expr {[pin_latency $driver_name/Y $corner] - [pin_latency $driver_name/A $corner]}]
-      if {$lag <= $step / 2.0} {
+      if {$lag <= $step / 2.0 || $mean - ($earliest - $step) > 40.0} {
         break
       }
       hoist_gate $gate
       estimate_parasitics -placement
       incr hoisted
-      puts [format "port gate %-40s %4d registers %5.1f ps after the mean, up past %s" \
-        $name [llength $registers] $lag $driver_name]
+      puts [format "port gate %-40s %4d registers, %4d below, %5.1f ps after the mean, up past %s" \
+        $name [llength $registers] [llength $below] $lag $driver_name]
     }
   }
   return $hoisted
