@@ -795,6 +795,18 @@ cannot bring one of them back alone, so a gate of port registers whose
 registers lag the mean by more than half the step of the buffer that
 drives it moves up the tree past that buffer, one at a time, at most four.
 
+Each SRAM branch takes a BUFx12 beside its gate, which drives the wire to
+the SRAM, and a second, which gives one buffer's step. A branch that then
+leads the register mean takes one more buffer for each whole step of lead.
+A branch more than half a step after the mean loses its second buffer.
+The stage judges this on its own estimate: ``u_mem_ax``'s gate stands late
+in the tree and 119 um from its SRAM, and with two buffers its branch came
+41.9 to 45.7 ps after the mean at SS on the clock stage's estimate in runs
+13, 14 and 18, against the 40 ps of section 8.5. Routed, the same branch
+of run 18 came 2.7 ps after the mean, so the estimate of that long wire is
+pessimistic and the rule moves the SRAM about one step ahead of the mean
+once routed.
+
 9 Scan
 ======
 
