@@ -13,8 +13,11 @@ move of a late gate of port registers up the tree. Runs 15, 16 and 17
 (commits b989dda, c2481f4 and e989f28) were stopped in their first
 stages when each of these fixes came, and gave no figure.
 
-This record gives the run as it stood when this round ended, with
-detailed routing under way. It is not a run of record until it ends.
+The run was stopped by the end of a session in detailed routing and
+resumed in the next at the same commit and build folder, from the start of
+detailed routing. It ended ``signoff: 8 passed, 5 failed`` with sign-off
+``SIGNOFF FAIL`` on ``slack`` and ``clocks``; section 4 gives each miss
+and its fix, which went into run 22.
 
 2 Clock stage and global route
 ==============================
@@ -55,3 +58,87 @@ first gate in run 14.
 
 Global routing had no overflow. The repair ended 4.2 ps short of run 14
 in setup, with one endpoint under zero, and 4.6 ps better in hold at FF.
+
+3 Detailed route, ECO and final
+===============================
+
+Detailed routing ended with no violation. The routed layout gave WNS
+-5.2 ps at SS before the ECO (``eco.rpt``); ten SLVT swaps brought it to
++8.1 ps, and 296 hold buffers took the FF hold from -2.9 to +10.0 ps on the
+flow's estimate. The final database (``final.rpt``, flow's mode, SPEF of
+the final extraction): WNS +4.6 ps at SS, TNS 0, hold +27.6 ps at SS and
++5.2 ps at FF, 69,773 cells, 10,369.1 um2 of cell area, no router
+violation.
+
+.. table:: Sign-off on run 18 (``build/signoff/ted/report.json``)
+
+   ============================  ==========================================
+   Item                          Figure
+   ============================  ==========================================
+   Verdict                       FAIL: 27 passed; slack and clocks failed
+   Setup, SS / TT / FF           +4.6 / +213.3 / +269.2 ps (func)
+   Hold, SS / TT / FF            +0.04 / -2.9 / -6.7 ps (func and shift)
+   Port skew at SS               53.6 ps against 47.05 ps, 1 of 560
+   Clock slew at TT              32.3 ps against 60 ps
+   Electrical                    passed, ``scan_en`` and ``scan_mode``
+                                 buffered; worst slew 0.2965 ns at SS
+   IR drop, VDD / VSS            14.3 mV (2.05%) / 8.8 mV (1.26%)
+   Cells, area, utilization      69,773, 10,369.1 um2, 61.4%
+   Wire, vias                    511,523 um, 743,055
+   DRC, LVS                      0 violations, passed
+   ============================  ==========================================
+
+.. table:: Project checks of run 18 (``make signoff``)
+
+   ======================  ========  ==========================================
+   Step                    Result    Detail
+   ======================  ========  ==========================================
+   scan-shift, fault       passed    the fault case fails 2 of 9 chains
+   targets                 failed    balanced spread 99.6 ps, ``_92181_``
+                                     21.9 ps off its plan
+   targets-fault           passed
+   power                   failed    the VCD reader stopped on the bench's
+                                     real variables (section 4)
+   power-fault             failed    as power
+   views                   failed    shift SDC without ``scan_en``;
+                                     ``apb_prdata[7]`` model 4.01 ps early
+                                     at SS against 4.0 ps, in both modes
+   views-fault             passed
+   four-state, floorplan   passed    each with its fault case
+   command                 failed    sign-off FAIL, as above
+   ======================  ========  ==========================================
+
+The target check on the routed database gave a mean register arrival of
+455.7 ps at SS; the balanced group spread from 397.2 to 496.8 ps, and the
+SRAM branches came between -25.4 and +16.2 ps of the mean (``u_mem_ax``
+-2.7 ps, against +41.9 ps on the clock stage's estimate).
+
+4 Misses and their causes
+=========================
+
+- Hold from ``scan_in[1]`` to the first flop of its chain
+  (``capture_data[358]_reg/SI``): -6.7 ps at FF and -2.9 ps at TT. The
+  core port delays refer to the register nearest the mean clock arrival.
+  Sign-off picks it in a session of one corner and chose
+  ``u_fetch.b_x[78]_reg``, 18.6 ps ahead of the mean at FF; the flow, with
+  two corners loaded, chose one 17.4 ps later at FF, and so saw the path
+  with 5 ps to spare. The flow's mode now adds a second input arrival
+  25 ps ahead of the reference on the core inputs (run 22).
+- Port skew of ``det_im[35]_reg``, 53.6 ps after the mean at SS: the last
+  flop of a scan chain, on its way to ``scan_out``, under ``u_det``'s gate,
+  which has gates below it. The port-gate move knew neither the scan
+  ports nor such gates; it now knows both (run 22).
+- The power check's three analyses stopped in ``read_vcd`` on a ``stoll``
+  exception at the bench's real variables, a known fault of this OpenSTA
+  version. The check now reads a copy of each dump without real value
+  changes; on this layout it then passed: idle 2.4% and tracking 6.5% of
+  full load (36.94 mW standard-cell power at TT).
+- The hand-off shift SDC held the 9,592 SE pins, as the block's own SDC
+  does, and not ``scan_en``; it now states the mode at the port.
+- ``apb_prdata[7]``'s clock-to-output in the Liberty model lay 4.01 ps
+  under the flat figure at SS, against a tolerance of 4.0 ps for the wire
+  that the model writer leaves out. Not changed: the tolerance stands.
+
+Runs 19 to 21 were stopped in their clock stage as these causes were
+found, and gave no figure.
+
