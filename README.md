@@ -18,64 +18,54 @@ the placed cells of run 04 by unit.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run is run 11
-(commit 0b6733a, [runs/11_useful_skew.rst](runs/11_useful_skew.rst)),
-whose figures the targets table below keeps. It passed lock, design,
-bench, coverage, mutants, gatesim, size, equivalence, structure,
-crossings, placement, macros, grid, routing, power, IR drop, LVS,
-corners, parasitics, SDC, constraints, exceptions and goals; slack, rtl
-and drc failed only on stale rows of `signoff/pending` and passed on the
-same layout once those rows were removed; clocks and electrical stayed
-open.
+The block is **not signed off**. The last whole sign-off run is run 18
+(commit d777cb8, [runs/18_port_gates.rst](runs/18_port_gates.rst)): a
+clean clone and an empty build folder, resumed once at the same commit. It
+ended `SIGNOFF FAIL` with 27 checks passed and two failed:
 
-Since then the clock stage was rebuilt at the causes found in run 11 and
-in the runs after it (specification, sections 8.5 and 8.6): the root gate
-hangs on the root buffer, leaf buffers stand at the centre of their
-registers after the last legalization, early leaf gates are padded, the
-branches are balanced again after the leaf moves, and a late gate of port
-registers moves up the tree. Scan stitching buffers `scan_en` and
-`scan_mode` at their pins, and the ECO's design repair keeps a slew margin
-for its reroute.
+- `slack`: setup met at every corner (+4.6 ps at SS), hold missed from
+  `scan_in[1]` to the first flop of its chain, by 6.7 ps at FF and 2.9 ps
+  at TT. The core port delays refer to the register nearest the mean clock
+  arrival, and sign-off's choice of it, one corner a session, stood
+  17.4 ps ahead of the flow's at FF.
+- `clocks`: clock slew met (32.3 ps at TT against 60 ps); port skew of
+  53.6 ps at SS against 47.05 ps on one of 560 port registers, the last
+  flop of a scan chain under `u_det`'s gate.
 
-Runs of this round, each `make signoff RECORD=--record` from a clean clone:
+`electrical` passed, with `scan_en` and `scan_mode` buffered at their
+pins. Of the project's checks, scan shift, four-state and floorplan
+passed with their fault cases; the target check failed the balanced
+spread (99.6 ps) and one moved gate's offset (21.9 ps off plan); the power
+check stopped on a fault of the installed OpenSTA's VCD reader (it passed
+once the dump was read without real values: idle 2.4%, tracking 6.5% of
+full load); the view check failed the shift SDC and one output delay of
+the models (4.01 ps against 4.0 ps).
 
-- Run 13 (commit 6fca5b3, [runs/13_centred_leaves.rst](runs/13_centred_leaves.rst))
-  built the layout and the views, then stopped at the cell breakdown on a
-  cell name that it did not know (fixed). Sign-off's slack, clocks and
-  electrical on its layout: the clock slew limit that run 11 missed is
-  met, and so is the pin slew limit; setup misses by 4.9 ps at SS on three
-  lane product registers, port skew is up to 59.0 ps against 47.05 ps at
-  SS on 31 of 560 port registers (the first capture gate), and `scan_en`
-  has no port buffer.
-- Run 14 (commit 8265975, with early gates padded,
-  [runs/14_early_gates.rst](runs/14_early_gates.rst)) stopped at the same
-  step. On its layout sign-off's slack passed (setup +8.2 ps at SS, hold
-  +7.2 ps at the worst corner, both modes, every corner), the clock slew
-  and pin slew limits held, and two misses stayed: port skew of 56.3 ps
-  at SS and 47.9 ps at TT against 47.05 ps, on the first capture gate's
-  registers, and `scan_en` without a port buffer.
-- Run 18 (commit d777cb8, with every fix above,
-  [runs/18_port_gates.rst](runs/18_port_gates.rst)) was started as the run
-  of record and was in detailed routing when this page was written. Its
-  clock stage ended at WNS +9.3 ps, TNS 0, with every capture gate's
-  registers within 9.9 ps of the register mean at SS and the balanced
-  group spread over 89.2 ps, on the stage's estimate; its global-route
-  repair ended at WNS -0.9 ps on one endpoint, hold +5.0 ps at FF, with
-  no overflow.
+Run 22 (commit ea1d741) carries a fix for each miss but the last: a
+25 ps hold margin on the core inputs in the flow's mode, the port-gate
+move for scan ports and for gates with gates below, the VCD read without
+real values, the hand-off shift SDC with `scan_en` at the port, and the
+SRAM branch rule of specification 8.6. It also carries the flow's own
+cell mirroring and name-ordered odb lists, so that a commit gives one
+layout (section Known weaknesses). It was started from a clean clone at
+19:30 and had not ended when this page was written.
 
-[runs/12_clock_trials.rst](runs/12_clock_trials.rst) gives the clock-stage
-trials that chose the early-gate padding.
+Run 14 (commit 8265975, [runs/14_early_gates.rst](runs/14_early_gates.rst))
+passed sign-off's `slack` on its layout (setup +8.2 ps at SS, hold
++7.2 ps at the worst corner). [runs/12_clock_trials.rst](runs/12_clock_trials.rst)
+and [runs/13_centred_leaves.rst](runs/13_centred_leaves.rst) give the
+clock-stage work before it.
 
 Open (each stands in `signoff/pending` with its figure):
-- `clocks`: port skew of 56.3 ps at SS in run 14, from the first capture
-  gate; the move of a late port gate up the tree brought it within 9.9 ps
-  of the mean on run 18's clock stage estimate, not yet routed.
-- `electrical`: `scan_en` without a port buffer in runs 13 and 14; buffered
-  at scan stitching in run 18, not yet routed.
-- The balanced group's spread at SS: 89.2 ps on run 18's clock stage
-  estimate (101.3 ps in run 13) against the 80 ps budget.
-- No run of this round has run the whole sign-off: the checks other than
-  slack, clocks and electrical stand at run 11.
+- `slack`: hold from `scan_in[1]`, run 18; fixed in run 22, not yet routed.
+- `clocks`: port skew of one scan chain end, run 18; fixed in run 22, not
+  yet routed.
+- The balanced group's spread at SS, 99.6 ps routed in run 18 against the
+  80 ps budget, and the moved gate `_92181_` 21.9 ps off its plan.
+- The view check's tolerance on delays to outputs, missed by 0.01 ps on
+  `apb_prdata[7]` in run 18.
+- Release 1.0 (hand-off views under `[[rebuilt]]`, power report and
+  integration notes from the release run) waits for a run that signs off.
 
 ## Known weaknesses
 
@@ -98,11 +88,25 @@ Open (each stands in `signoff/pending` with its figure):
 - The split of a long leaf net cuts at the median position along the long
   side, not at the widest gap, so one copy can serve an outlier register
   37 um from the rest (run 13; slew within its limit).
-- The scan stage does not repeat: runs 13 and 14 gave different scan
-  databases from placed databases equal byte for byte, so two runs of one
-  commit need not give the same layout.
+- Runs did not repeat up to commit 520e931: the placer's
+  `optimize_mirroring` flipped one cell more or less from one session to
+  the next on the same database (seen with one thread and with address
+  randomization off), and the scan swap removed tie nets in the order of
+  their odb handles, which follow memory addresses. The flow now mirrors
+  cells with its own procedure (`flow/mirror.tcl`) and sorts such lists by
+  name; four scan-swap sessions then gave one database. Whether a whole
+  run repeats is checked by a second build of run 22's commit up to global
+  route, which had not ended when this page was written.
+- `flow/cts.tcl` repeats the prologue of the early-gate pad in the
+  port-gate move (the `duplicates` tool shows it); left as is while runs
+  of that code are open.
+- The clock stage's estimate of a long clock wire is pessimistic: the
+  branch to `u_mem_ax` came 41.9 ps after the register mean on the
+  estimate and 2.7 ps after it once routed (run 18), so the SRAM branch
+  rule of specification 8.6 acts on the estimate.
 - The balanced group of the clock tree spreads over about 100 ps at SS
-  against the 80 ps budget; the deepest unit-gate branches set it.
+  against the 80 ps budget (99.6 ps routed in run 18); `u_det`'s gate and
+  the gates below it set the late side, `u_atan`'s gate the early side.
 - In OpenSTA a constant 1 at a clock gate's SE disables the gate's
   unconditioned rising arc, so the shift-mode SDC holds the scan flops'
   SE at 1 and leaves the gates' SE free. The shift-mode figures of the
