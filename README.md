@@ -88,7 +88,7 @@ Open (each stands in `signoff/pending` with its figure):
 - The split of a long leaf net cuts at the median position along the long
   side, not at the widest gap, so one copy can serve an outlier register
   37 um from the rest (run 13; slew within its limit).
-- Runs did not repeat up to commit 520e931: the placer's
+- Runs did not repeat before commit 980b391: the placer's
   `optimize_mirroring` flipped one cell more or less from one session to
   the next on the same database (seen with one thread and with address
   randomization off), and the scan swap removed tie nets in the order of
@@ -97,9 +97,12 @@ Open (each stands in `signoff/pending` with its figure):
   name; four scan-swap sessions then gave one database. Whether a whole
   run repeats is checked by a second build of run 22's commit up to global
   route, which had not ended when this page was written.
-- `flow/cts.tcl` repeats the prologue of the early-gate pad in the
-  port-gate move (the `duplicates` tool shows it); left as is while runs
-  of that code are open.
+- `duplicates` shows repeated code in the flow that runs of record use:
+  the gate loop of the early-gate pad and of the port-gate move in
+  `flow/cts.tcl`, and the register walks `leaf_registers` and
+  `gate_registers` in `flow/clock_procs.tcl`. They are left as they are
+  while the runs of that code are open, since a merge changes the flow's
+  inputs.
 - The clock stage's estimate of a long clock wire is pessimistic: the
   branch to `u_mem_ax` came 41.9 ps after the register mean on the
   estimate and 2.7 ps after it once routed (run 18), so the SRAM branch
