@@ -137,7 +137,11 @@ SRAM branches came between -25.4 and +16.2 ps of the mean (``u_mem_ax``
   does, and not ``scan_en``; it now states the mode at the port.
 - ``apb_prdata[7]``'s clock-to-output in the Liberty model lay 4.01 ps
   under the flat figure at SS, against a tolerance of 4.0 ps for the wire
-  that the model writer leaves out. Not changed: the tolerance stands.
+  that the model writer leaves out. A trial of the check that measured each
+  output net's wire from its driver gave 1.31 ps for this port, so the wire
+  is not the whole cause; the linear reading of the model's output table
+  at the 5 fF load is the likely rest, not confirmed. The check and its
+  tolerance were left as they are.
 
 Runs 19 to 21 were stopped in their clock stage as these causes were
 found, and gave no figure.
