@@ -14,8 +14,8 @@ whose bench check ran every bench run on the RTL and whose gatesim check ran
 each of them on the synthesized and the final netlist, from three random
 starts and from all ones. Every bench run passed both. The model tests (23
 tests) and the fetch schedule simulation (5,331 spectra at each of ``LANES`` =
-4, 5 and 6) passed at commit 857dd3a, whose RTL is that of run 11. "Planned"
-marks a test or run that is not yet written or not yet run, with the reason.
+4, 5 and 6) passed at commit 857dd3a, whose RTL is that of run 11. Run 18 stands
+for the whole sign-off run of run 18, where a row names it.
 
 .. csv-table:: Review findings
    :header-rows: 1
@@ -122,11 +122,10 @@ marks a test or run that is not yet written or not yet run, with the reason.
    back-to-back spectra (run 11)."
    "m6","Feeding the grid over its top pins hides the static
    drop.","minor","Feed points at the strap ends on the die edge, about 45%
-   of M9 for the rails, narrow via stacks.","Sign-off static IR drop with
-   edge feed points (planned). The sign-off ``ir`` of run 11 passed at 1.01%
-   on VDD and 0.62% on VSS, but it took each rail as ideal on all its M9 pin
-   shapes, which cover the whole M9 straps, so the drop from the strap ends
-   is not measured yet."
+   of M9 for the rails, narrow via stacks.","Sign-off ``ir`` with the
+   supply fed only at the M8 and M9 strap ends on the die edge, as the
+   sign-off configuration gives them: 2.05% on VDD and 1.26% on VSS in
+   run 18, against 3%."
    "m7","A mirrored SRAM's M4 pins land 0.024 um off track.","minor","Each
    orientation is placed on the track grid with its own offset.","CI
    floorplan check of macro pins on M4 tracks (``make check-floorplan``),
