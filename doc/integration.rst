@@ -8,23 +8,32 @@ Amblygonite-TED integration notes
 1.1 Outline and layers
 ----------------------
 
-``ted`` is a flat ASAP7 hard macro with four ``fakeram7_64x256`` SRAMs inside.
-Its outline in run 11 is 141.156 um wide and 197.64 um high, a rectangle with
-height 1.4 times width, as the Amblygonite-TED specification, section 10.1,
-derives it. Signals use M1 to M7, and the supply straps use M8 and M9.
-``LANES`` is fixed in the hardened block, and software reads it from the ID
-register.
+``ted`` is the timing error detector of a 68 GBd coherent optical DSP, built
+as a flat ASAP7 hard macro with four ``fakeram7_64x256`` SRAMs inside. It
+runs on a core clock of 941 ps (``clk``) and an APB clock of 10 ns
+(``pclk``). ``LANES`` is 4 in the hardened block, and software reads it from
+the ID register.
+
+The measured figures of this note come from run 18 (commit d777cb8), from
+its routed layout, extracted parasitics, sign-off and hand-off views. Run 18
+did not sign off (section 7), and the release run will renew the figures.
+
+The outline is 141.156 um wide and 197.64 um high, a rectangle with height
+1.4 times width (Amblygonite-TED specification, section 10.1), with its
+origin at the south-west corner. Signals use M1 to M7. The supply grid uses
+M1, M2 and M7 inside the block and M8 and M9 for its mesh, which carries the
+block's supply pins (section 5).
 
 1.2 Pins
 --------
 
-The signal pins lie on the west, east and south edges, and the north edge
-carries only supply strap ends. The next table gives the pins of run 11's
-final database, grouped by bus and edge. Positions are pin centres along the
-edge, measured from the south-west corner of the outline, so they are y on
-the west and east edges and x on the south edge.
+The block has 644 signal pins on the west, east and south edges. The north
+edge carries only supply strap ends. The next table gives the signal pins of
+the abstract, grouped by bus and edge. Positions are pin centres along the
+edge, measured from the south-west corner, so they are y on the west and
+east edges and x on the south edge.
 
-.. table:: Signal pins, run 11
+.. table:: Signal pins, run 18
 
    ================================================  ====  =====  =====  ====  =========  =========
    Ports                                             Dir.  Edge   Layer  Pins  From (um)  To (um)
@@ -47,33 +56,36 @@ the west and east edges and x on the south edge.
    ================================================  ====  =====  =====  ====  =========  =========
 
 Each pin reaches 0.084 um into the outline and is as wide as its layer's
-wire (0.024 um on M4 and M5, 0.032 um on M6). The ``clk`` pin reaches 0.192
-um. The west pins stand at a pitch of 0.384 um, with a few steps of 0.320 um
-and 0.336 um, and the east and south pins at 0.096 um, on every second
-track, except ``rst_n``, which stands on the track next to ``clk``. The spectrum bus is in bit order from the south. The other buses are in the order
-that the pin placer chose, which the LEF abstract gives.
+wire (0.024 um on M4 and M5, 0.032 um on M6). The ``clk`` pin reaches
+0.192 um. The west pins stand at a pitch of 0.384 um, with a few steps of
+0.320 um and 0.336 um. The east and south pins stand at 0.096 um, on every
+second track, except ``rst_n``, which stands on the track next to ``clk``.
+The spectrum bus is in bit order from the south. The APB pins are
+interleaved between 59.868 um and 66.492 um, and the other buses are in the
+order that the pin placer chose, which the abstract gives pin by pin.
 
-The 13 bits of ``apb_pwdata`` that no register reads (bits 7, 13 to 15 and 23
-to 31) were placed at the south-west corner, about 58 um west of the other
-APB pins. They have no load inside the block.
+The 13 bits of ``apb_pwdata`` that no register reads (bits 7, 13 to 15 and
+23 to 31) lie at the south-west corner, about 58 um west of the other APB
+pins. They have no load inside the block.
 
 1.3 Keep-outs
 -------------
 
-The LEF abstract of run 11 obstructs M1 to M9 over the whole outline, so the
-chip routes no signal and runs no strap over the block, and places nothing
-inside it. The chip's supply meets the block only at the strap ends on the
-die edge (section 5.2). The VDD and VSS pin shapes of the abstract cover each
-M8 and M9 strap over its whole length, so a grid tool will offer the straps
-as connection points inside the outline. They must be connected at their ends
-only.
+The abstract obstructs M1 to M7 over the whole outline, so the chip routes
+no signal on these layers over the block and places nothing inside it. On M8
+and M9 the abstract gives the block's straps as VDD and VSS pin shapes over
+their whole length and leaves the 2.0 um gaps between them open. The block
+has no other shape on M8 and M9. A grid tool will therefore offer the
+straps as connection points inside the outline, but the straps must be
+connected at their ends on the die edge only (section 5.2).
 
 Each signal pin is reached on its own layer from outside the edge. The chip
-must keep its own blockages, macros and same-layer straps out of the tracks
-in front of the pins: M4 and M6 along the west edge, M4 along the east edge
-between 97.6 um and 100.1 um, and M5 along the south edge between 0.6 um and
-2.0 um and between 59.8 um and 76.6 um. The 25 ``tp_*`` pins take every
-second M4 track over 2.3 um, so the chip must fan them out.
+must keep its blockages, macros and same-layer straps out of the tracks
+in front of the pins, which are M4 and M6 along the whole west edge, M4
+along the east edge between 97.6 um and 100.1 um, and M5 along the south
+edge between 0.6 um and 2.0 um and between 59.8 um and 76.6 um. The 25
+``tp_*`` pins take every second M4 track over 2.3 um, so the chip must fan
+them out.
 
 2 Clocks and resets
 ===================
@@ -81,60 +93,70 @@ second M4 track over 2.3 um, so the chip must fan them out.
 2.1 Clocks
 ----------
 
-The block takes two asynchronous clocks at its ports and has a clock tree
-behind each. The next table gives them.
+The block takes two clocks at its ports, asynchronous to each other, and has
+a clock tree behind each. The next table gives their periods in each mode and
+the input capacitance of the clock pin in the Liberty models.
 
-.. table:: Clocks at the boundary
+.. table:: Clocks at the boundary, run 18
 
-   ========  ===================  =========  =========================
-   Clock     ``func``             ``shift``  Source
-   ========  ===================  =========  =========================
-   ``clk``   941 ps (1.0625 GHz)  10 ns      Core clock of the DSP
-   ``pclk``  10 ns                10 ns      APB clock of the host
-   ========  ===================  =========  =========================
+   ========  ===================  =========  =======================  ====================
+   Clock     ``func``             ``shift``  Pin capacitance, SS, FF  Source
+   ========  ===================  =========  =======================  ====================
+   ``clk``   941 ps (1.0625 GHz)  10 ns      18.7 fF, 19.1 fF         Core clock of the DSP
+   ``pclk``  10 ns                10 ns      10.6 fF, 11.0 fF         APB clock of the host
+   ========  ===================  =========  =======================  ====================
 
 No clock is divided or generated inside, and no clock leaves the block. The
-crossings between the two clocks are inside the block. The chip needs no
-constraint between them beyond declaring them asynchronous.
+crossings between the two clocks lie inside the block and are constrained by
+the block's SDC, and the chip needs no constraint between them beyond declaring
+them asynchronous. The uncertainties and derates are those of the
+Amblygonite-TED specification, sections 5.6 and 6.1.
 
 2.2 Clock latency
 -----------------
 
-The next table gives the clock arrival at the block's register clock pins in
-run 11, counted from the clock port. The target check measured it on the final
-database with extracted parasitics at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
-The mean is the figure that the port budgets count from (section 3).
+The next table gives the clock arrival at the block's register clock pins,
+counted from the clock port, on the final database and its extracted
+parasitics. Each arrival is midway between the early and the late arrival.
+SS is 0.63 V and 100 C, and FF is 0.77 V and 0 C. The mean is the figure
+that the port budgets count from (section 3).
 
-.. table:: Register clock arrival, run 11
+.. table:: Register clock arrival, run 18
 
    ========  ======  =========  ==========  =========  ==========  =========
-   Clock     Corner  Registers  Earliest    Mean       Latest      Range
+   Clock     Corner  Registers  Earliest    Mean       Latest      Spread
    ========  ======  =========  ==========  =========  ==========  =========
-   ``clk``   SS      9,455      429.1 ps    507.2 ps   561.1 ps    132.0 ps
-   ``clk``   FF      9,455      253.3 ps    300.5 ps   350.7 ps    97.3 ps
-   ``pclk``  SS      137        154.5 ps    163.0 ps   167.5 ps    13.0 ps
-   ``pclk``  FF      137        90.1 ps     95.2 ps    98.7 ps     8.6 ps
+   ``clk``   SS      9,455      383.8 ps    455.7 ps   510.7 ps    126.9 ps
+   ``clk``   FF      9,455      224.5 ps    268.2 ps   298.4 ps    74.0 ps
+   ``pclk``  SS      137        147.8 ps    155.9 ps   159.0 ps    11.1 ps
+   ``pclk``  FF      137        85.9 ps     90.9 ps    93.4 ps     7.5 ps
    ========  ======  =========  ==========  =========  ==========  =========
 
-The range of ``clk`` holds the planned offsets of the groups that the clock
-stage moved for useful skew (Amblygonite-TED specification, sections 8.5 and
-8.6). The four SRAM clock pins arrive within 20.5 ps of the ``clk`` mean at SS
-and within 29.0 ps at FF. The sign-off of run 11 gives means of 375.2 ps
-(``clk``) and 119.6 ps (``pclk``) at TT.
+Sign-off gives the same means at SS and FF, and 336.1 ps (``clk``) and
+114.4 ps (``pclk``) at TT (0.70 V, 25 C). The spread of ``clk`` holds the
+planned offsets of the four gates that the clock stage moved for useful
+skew (Amblygonite-TED specification, sections 8.5 and 8.6). Within the
+balanced group it is 99.6 ps at SS, against the 80 ps budget (section 7).
+The four SRAM clock pins arrive between 25.4 ps before and 13.7 ps after the
+``clk`` mean at SS, and between 14.4 ps before and 30.2 ps after it at FF.
+
+The Liberty models carry each tree as a minimum and a maximum clock tree
+path on the clock pin. For a rising ``clk`` these are 343.7 ps and 492.6 ps
+at SS and 207.9 ps and 293.0 ps at FF, and for ``pclk`` 120.8 ps and
+138.9 ps at SS and 75.0 ps and 86.0 ps at FF. The chip balances against the
+mean of the table above, not against these arcs, because the port budgets
+count from it.
 
 2.3 Resets and modes
 --------------------
 
 ``rst_n`` and ``presetn`` are asynchronous, active low and synchronized
 inside. Each must be held low for at least 3 ``pclk`` periods (30 ns), and
-they may be released in any order. After ``rst_n`` the detector is disabled
-until software commits a configuration with the enable bit set. A reset of
-one domain alone is allowed at any time, and its effect is given in the
-Amblygonite-TED specification, section 6.3.
-
-The flops take synchronous resets (Amblygonite-TED specification, section
-6.3), so both clocks must run while a reset is low. The chip brings the block
-up in mode ``func`` as follows.
+they may be released in any order. The flops take synchronous resets
+(Amblygonite-TED specification, section 6.3), so both clocks must run while
+a reset is low. A reset of one domain alone is allowed at any time, and its
+effect is given in the Amblygonite-TED specification, section 6.3. The chip
+brings the block up in mode ``func`` as follows.
 
 1. ``scan_en`` and ``scan_mode`` are tied low, and ``clk`` and ``pclk`` run.
 2. ``rst_n`` and ``presetn`` are held low for at least 30 ns and released in
@@ -142,121 +164,165 @@ up in mode ``func`` as follows.
 3. Software reads STATUS until the read completes without ``apb_pslverr``,
    which shows that the core is out of reset (Amblygonite-TED interface,
    section 4.2). CORE_RESET then reads 1 if ``rst_n`` rose after
-   ``presetn``, and a write of 1 clears it (Amblygonite-TED interface,
-   section 5.4).
+   ``presetn``, and is cleared as the Amblygonite-TED interface, section
+   5.4, gives.
 4. Software writes WINDOW, GAIN and CTRL with the enable bit set, and then
    COMMIT. Bursts are accepted from the first ``sp_first`` after the core has
    taken the commit (Amblygonite-TED interface, section 5.3).
 
-The modes and their settings of ``scan_en`` and ``scan_mode`` are given in the
-Amblygonite-TED specification, section 6.2. Both controls are held constant
-in every mode of the constraints, so no path from them is timed. The chip
-must change them only while both clocks are stopped.
+In mode ``func`` both ``scan_en`` and ``scan_mode`` are low, and in mode
+``shift`` both are high (Amblygonite-TED specification, section 6.2). Each
+control is constant within a mode, and no constraint times a change between
+modes, so the chip must change them only while both clocks are stopped.
 
 3 Port budgets
 ==============
 
-The port budgets in the Amblygonite-TED interface, section 9, are counted from
-the mean clock arrival at the block's registers, not from the clock port. The
-constraints take each input and output delay against its clock at a register
-clock pin at the mean, at every corner. In run 11 that edge reaches the
-registers 507.2 ps after the ``clk`` port at SS and 300.5 ps after it at FF.
-An input with a budget of 375 ps must therefore be valid at its pin 375 ps
-after the mean edge, and it may change no earlier than that edge, since its
-minimum delay is 0. An output budget of 470 ps leaves the block the period
-less 470 ps from the mean edge. The chip clocks the logic at the far end of
-each port from a tree balanced to the same mean, or takes the difference from
-its own budget.
+3.1 Reference of the budgets
+----------------------------
 
-The mean stands for every register on a port path only if each lies close to
-it. The sign-off holds them within 5% of the period of the mean (47.1 ps for
-``clk`` in mode ``func``) at every corner, and run 11 misses this on 12 of
-560 registers (section 7.1).
+The port budgets of the Amblygonite-TED interface, section 9, are counted
+from the mean clock arrival at the block's registers, not from the clock
+port. The SDC takes each input and output delay against its clock at the
+clock pin of one reference register, the register whose arrival lies
+nearest the mean in the session that reads it. The hand-off SDC of each mode
+was written in a session of the slow corner and names
+``u_fetch.a_x[633]_reg`` for ``clk`` and ``u_apb.copy_spectra[14]_reg`` for
+``pclk``. The next table gives their arrival against the mean of section
+2.2.
+
+.. table:: Reference registers of the hand-off SDC, run 18
+
+   ==============================  ========  ==========  =========  ==========  =========
+   Register                        Clock     Arrival SS  Mean SS    Arrival FF  Mean FF
+   ==============================  ========  ==========  =========  ==========  =========
+   ``u_fetch.a_x[633]_reg``        ``clk``   455.7 ps    455.7 ps   269.6 ps    268.2 ps
+   ``u_apb.copy_spectra[14]_reg``  ``pclk``  156.8 ps    155.9 ps   91.5 ps     90.9 ps
+   ==============================  ========  ==========  =========  ==========  =========
+
+Sign-off reads the block's SDC in a session of each corner and so chooses
+the reference again at each. For ``clk`` it chose ``u_fetch.b_x[1102]_reg``
+at SS, ``u_fetch.a_x[1358]_reg`` at TT and ``u_fetch.b_x[78]_reg`` at FF,
+and the choices at SS and FF lie within 0.01 ps of the mean of their corner.
+
+An input with a budget of 375 ps must be valid at its pin 375 ps after the
+clock edge reaches the reference register, and it may change no earlier than
+that edge, since its minimum delay is 0. An output with a budget of 470 ps
+leaves the block the period less 470 ps from that edge. The chip must clock
+the logic at the far end of each port from a tree balanced to the same mean,
+or take the difference from its budget.
+
+The mean stands for every register on a port path only if each lies close
+to it. Sign-off holds the 560 ``clk`` port registers within 5% of the period
+of the mean (47.05 ps) at SS, TT and FF in mode ``func``. Run 18 misses this
+at SS on one register, ``det_im[35]_reg``, 53.6 ps after the mean, which is
+the last flop of scan chain 1 and launches ``scan_out[1]``. It lies 38.1 ps
+after the mean at TT and 29.1 ps after it at FF.
 
 ``rst_n`` and ``presetn`` carry no budget against a clock. Each enters a
 two-flop synchronizer, so each path from them is bounded by one period of its
 clock without clock latency (941 ps from ``rst_n``, 10 ns from ``presetn``)
-and has no hold check.
+and has no hold check. The path from ``rst_n`` meets its bound with
++404.8 ps at SS and +627.0 ps at FF.
 
-The Liberty models carry the insertion delay of the block's trees in their
-arcs, and the chip times the boundary with them. ``make views`` writes them
-at the slow, typical and fast corners, each in a session of its own, with the
-LEF abstract, the SDC and the GDS.
+3.2 Measured port slack
+-----------------------
 
-The next table gives the worst slack of each group of ports in run 11, timed
-on the final database and its extracted parasitics in mode ``func``, each
-corner in a session of its own, with the SDC's uncertainty and derates.
+The next table gives the budgets and the worst slack of each group of ports
+in mode ``func``, timed on the final database and its extracted parasitics
+with the block's SDC, its uncertainty and derates, one corner in each
+session (``make integration-figures``). The figures agree with the
+sign-off timing of run 18.
 
-.. table:: Worst port slack in mode func, run 11
+.. table:: Port budgets and worst port slack in mode func, run 18
 
-   ======================  ==========  ==========  ==========  ==========
-   Ports                   Setup, SS   Hold, SS    Setup, FF   Hold, FF
-   ======================  ==========  ==========  ==========  ==========
-   ``sp_*`` in             +74.4 ps    +23.4 ps    +249.9 ps   +0.5 ps
-   ``tp_*`` out            +150.3 ps   +117.4 ps   +277.5 ps   +57.2 ps
-   ``apb_*`` in            +37.9 ps    +60.2 ps    +351.1 ps   +22.5 ps
-   ``apb_*`` out           +37.9 ps    +165.3 ps   +351.1 ps   +81.5 ps
-   ``scan_in``             +205.9 ps   +10.8 ps    +345.6 ps   +3.3 ps
-   ``scan_out``            +260.4 ps   +113.8 ps   +374.1 ps   +59.0 ps
-   ``rst_n``, ``presetn``  +349.1 ps               +592.0 ps
-   ======================  ==========  ==========  ==========  ==========
+   ===============  =====================  ==========  ==========  ==========  ==========
+   Ports            Budget, load           Setup, SS   Hold, SS    Setup, FF   Hold, FF
+   ===============  =====================  ==========  ==========  ==========  ==========
+   ``sp_*`` in      0 to 375 ps            +106.2 ps   +1.6 ps     +269.2 ps   -3.7 ps
+   ``tp_*`` out     0 to 470 ps, 10 fF     +152.3 ps   +133.5 ps   +279.5 ps   +66.1 ps
+   ``apb_*`` in     0 to 4.5 ns            +38.6 ps    +66.5 ps    +351.0 ps   +26.0 ps
+   ``apb_*`` out    0 to 4.5 ns, 5 fF      +38.6 ps    +162.0 ps   +351.0 ps   +79.7 ps
+   ``scan_in``      0 to 45% of period     +209.9 ps   +0.0 ps     +350.8 ps   -6.7 ps
+   ``scan_out``     0 to 45% of period,    +264.1 ps   +109.7 ps   +369.7 ps   +56.0 ps
+                    5 fF
+   ===============  =====================  ==========  ==========  ==========  ==========
 
-The figures of ``rst_n`` and ``presetn`` are against their bound of one
-period.
+Two groups miss hold at FF. ``scan_in[1]`` into the first flop of its chain
+(``capture_data[358]_reg``) has -6.7 ps at FF and -2.9 ps at TT. The
+spectrum bus misses on three bits into their capture registers at FF
+(``sp_data[30]`` by 3.7 ps, ``sp_data[504]`` by 1.7 ps and ``sp_data[54]``
+by 1.1 ps), and ``sp_data[30]`` misses by 0.8 ps at TT. Sign-off counts
+these four endpoints at FF and two at TT. At SS the spectrum bus keeps
++1.6 ps of hold, so it has no margin beyond its budget.
 
-The hold of ``sp_data`` at FF (+0.5 ps, ``sp_data[343]`` into
-``capture_data[343]_reg``) is also the block's worst hold slack in run 11, so
-the spectrum bus has no hold margin beyond its budget. One path crosses the
-block without a register, from ``apb_paddr`` through the read data select to
-``apb_prdata``. It takes 662 ps between the pins at SS and is timed against
-both APB budgets in one ``pclk`` period, with +37.9 ps of slack. In mode
-``shift`` every port path has positive slack, the least being +37.9 ps of
-setup on the same APB path and +27.6 ps of hold at FF on ``scan_in[4]``.
-These ``shift`` figures were taken with the SDC of run 11, which held
-``scan_en`` at 1 at the port. OpenSTA then disables each clock gate's
-rising arc, so only the registers outside the gates (68 of 9,596) were
-clocked there, and the figures cover only those. The SDC now holds the
-scan flops' SE pins at 1 instead, and the figures are to be taken again.
+One path crosses the block without a register, from ``apb_paddr`` through
+the read data select to ``apb_prdata``. It takes 661 ps between the pins at
+SS and is timed against both APB budgets in one ``pclk`` period, which sets
+the +38.6 ps of both APB rows at SS (``apb_paddr[8]`` to
+``apb_prdata[19]``).
+
+In mode ``shift`` the hold figures of the table are those of mode ``func``.
+Setup keeps +38.6 ps on the same APB path, and any other path of the mode
+has at least +3,825.8 ps at SS in the sign-off timing. That path runs from
+``scan_en`` into a clock gate's SE pin, because the block's SDC leaves
+``scan_en`` free in this mode (section 4.2) and times it against its scan
+budget.
 
 4 Scan
 ======
 
-Scan has nine chains, eight on ``clk`` (``scan_in[7:0]``, ``scan_out[7:0]``)
-and one on ``pclk`` (``scan_in[8]``, ``scan_out[8]``), as the
-Amblygonite-TED interface, section 7, gives them. In mode ``shift`` both
-``scan_en`` and ``scan_mode`` are high and both clocks run at 100 MHz. With
-``scan_mode`` high the port resets reach the flops directly, and the tester
-controls them. In mode ``func`` the chip ties ``scan_en`` and ``scan_mode``
-low. The scan port budgets are given in the Amblygonite-TED interface,
-section 9.
+4.1 Chains
+----------
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The next table gives
-the chains of run 11 from the stitching report of the build
-(``scan_chains.rpt``), which also lists the flops of each chain in order
-from scan in. The wire is the length of the scan connections.
+Scan has nine chains, eight on ``clk`` and one on ``pclk``. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``. The next table gives the chains of
+run 18 from the stitching report of the build (``scan_chains.rpt``), which
+also lists the flops of each chain in order from scan in. The wire is the
+length of the scan connections at stitching.
 
-.. table:: Scan chains, run 11
+.. table:: Scan chains, run 18
 
-   =====  ========  =====  ==========
-   Chain  Clock     Flops  Wire (um)
-   =====  ========  =====  ==========
-   0      ``clk``   1,182  4,912.7
-   1      ``clk``   1,182  4,217.8
-   2      ``clk``   1,182  4,196.1
-   3      ``clk``   1,182  5,035.6
-   4      ``clk``   1,181  5,590.9
-   5      ``clk``   1,182  5,117.8
-   6      ``clk``   1,182  3,813.9
-   7      ``clk``   1,182  4,492.1
-   8      ``pclk``  137    413.6
-   =====  ========  =====  ==========
+   =====  ========  ================  =================  =====  ==========
+   Chain  Clock     Scan in           Scan out           Flops  Wire (um)
+   =====  ========  ================  =================  =====  ==========
+   0      ``clk``   ``scan_in[0]``    ``scan_out[0]``    1,182  4,914.9
+   1      ``clk``   ``scan_in[1]``    ``scan_out[1]``    1,182  4,218.0
+   2      ``clk``   ``scan_in[2]``    ``scan_out[2]``    1,182  4,198.3
+   3      ``clk``   ``scan_in[3]``    ``scan_out[3]``    1,182  5,038.4
+   4      ``clk``   ``scan_in[4]``    ``scan_out[4]``    1,181  5,597.0
+   5      ``clk``   ``scan_in[5]``    ``scan_out[5]``    1,182  5,121.1
+   6      ``clk``   ``scan_in[6]``    ``scan_out[6]``    1,182  3,815.3
+   7      ``clk``   ``scan_in[7]``    ``scan_out[7]``    1,182  4,497.8
+   8      ``pclk``  ``scan_in[8]``    ``scan_out[8]``    137    413.6
+   =====  ========  ================  =================  =====  ==========
 
-The 9,592 flops of the block are all on a chain. A full load of the longest
-chain takes 1,182 shift cycles, 11.82 us at 100 MHz. ``SDFHx1`` has only a QN
-output, so each chain inverts its data once for each flop, and a chain of
-1,182 flops passes its data through unchanged while chains 4 and 8 invert
-it. The scan shift check of run 11 shifted a pattern through all nine chains
-of the final netlist and passed.
+All 9,592 flops of the block are on a chain. A full load of the longest chain
+takes 1,182 shift cycles, 11.82 us at 100 MHz. ``SDFHx1`` has only a QN
+output, so each chain inverts its data once for each flop. A chain of 1,182
+flops therefore passes its data through unchanged, while chains 4 and 8
+invert it. The scan shift check of run 18 shifted a pattern through all nine
+chains of the final netlist and passed.
+
+4.2 Shift mode
+--------------
+
+In mode ``shift`` both ``scan_en`` and ``scan_mode`` are high and both clocks
+run at 100 MHz. With ``scan_mode`` high the port resets reach the flops
+directly, and the tester controls them. In mode ``func`` the chip ties
+``scan_en`` and ``scan_mode`` low, ``scan_in`` is ignored and ``scan_out``
+carries no information.
+
+``scan_en`` drives the SE pin of every scan flop and the test enable (SE) of
+all 72 clock gates. The hand-off SDC of mode ``shift`` holds ``scan_en`` at 1
+at the port, as a chip SDC states the mode. The block's SDC holds each
+scan flop's SE pin at 1 instead and leaves the gates' SE free. The reason is
+that OpenSTA disables a clock gate's unconditioned rising arc from CLK to
+GCLK when a constant 1 reaches the gate's SE, which would leave the
+registers behind the gates unclocked. A top that is timed flat in OpenSTA must
+therefore do as the block's SDC does, and hold the scan flops' SE pins at 1
+in place of ``scan_en``. The hand-off shift SDC of run 18 was written before
+this change and still holds the SE pins (section 6.3).
 
 5 Supply
 ========
@@ -264,181 +330,241 @@ of the final netlist and passed.
 5.1 Grid
 --------
 
-The supply nets are VDD and VSS. The next table gives the grid of run 11's
-final database. Each rail has one strap of each mesh layer in every 7.2 um,
-so the M8 and M9 straps of the two rails cover 44% of each layer.
+The supply nets are VDD and VSS. The next table gives the grid of run 18.
+Each rail has one strap of each mesh layer in every 7.2 um, so the M8 and M9
+straps of the two rails cover 44% of each layer.
 
-.. table:: Power grid, run 11
+.. table:: Power grid, run 18
 
-   =====  ==========  ========  ==========  ====================  =====================================
-   Layer  Direction   Width     Pitch       Straps (VDD, VSS)     Use
-   =====  ==========  ========  ==========  ====================  =====================================
-   M1     Horizontal  0.018 um  0.54 um     362, 363              Followpins
-   M2     Horizontal  0.018 um  0.54 um     362, 363              Followpins over M1
-   M7     Vertical    0.288 um  7.2 um      19, 20                Landing of the via stacks from M2
-                                                                  and from the SRAMs' M4 pins
-   M8     Horizontal  1.6 um    7.2 um      27, 28                Mesh, pins at the west and east ends
-   M9     Vertical    1.6 um    7.2 um      19, 20                Mesh, pins at the north and south ends
-   =====  ==========  ========  ==========  ====================  =====================================
+   =====  ===================  ========  ==========  =============  ====================================
+   Layer  Direction            Width     Pitch       Straps         Use
+   =====  ===================  ========  ==========  =============  ====================================
+   M1     Along the rows       0.018 um  0.54 um                    Followpins
+   M2     Along the rows       0.018 um  0.54 um                    Followpins over M1
+   M7     Vertical             0.288 um  7.2 um      One under      Landing of the via stacks from M2
+                                                     each M9 strap  and from the SRAMs' M4 pins
+   M8     Horizontal           1.6 um    7.2 um      VDD 27,        Mesh, pins at the west and east ends
+                                                     VSS 28
+   M9     Vertical             1.6 um    7.2 um      VDD 19,        Mesh, pins at the north and south ends
+                                                     VSS 20
+   =====  ===================  ========  ==========  =============  ====================================
 
-The M7 straps lie under the M9 straps of the same rail, and the stacks from
-the followpins are two cuts wide, so they block little of M3 to M7. Each
-SRAM's M4 supply pins join the M7 straps above it.
+The pitch is that of one rail, and the straps of the two rails alternate at
+3.6 um with gaps of 2.0 um. The stacks from the followpins are two cuts
+wide, so they block little of M3 to M7.
 
 5.2 Connection
 --------------
 
-The block's supply pins are its M8 straps (horizontal) and M9 straps
-(vertical). The chip grid must feed them at their ends on the die edge, M9 at
-the north and south edges and M8 at the west and east edges. The chip must not
-strap over the block, since the block uses M8 and M9 itself. Counted from the
-block's origin, the strap centres lie at the positions of the next table.
+The block's supply pins are its M8 and M9 straps. The chip grid must feed
+them only at their ends on the die edge, M9 at the north and south edges and
+M8 at the west and east edges (Amblygonite-TED specification, section 11).
+The chip must not run its straps over the block, since the block uses M8
+and M9 itself. Counted from the block's origin, the strap ends lie at the
+positions of the next table.
 
-.. table:: Strap ends on the die edge, run 11
+.. table:: Strap ends on the die edge, run 18
 
-   =====  ============  ====  ==================  ==================
-   Layer  Edges         Rail  First centre        Last centre
-   =====  ============  ====  ==================  ==================
-   M8     West, east    VSS   y = 2.08 um         y = 196.48 um
-   M8     West, east    VDD   y = 5.68 um         y = 192.88 um
-   M9     North, south  VSS   x = 2.08 um         x = 138.88 um
-   M9     North, south  VDD   x = 5.68 um         x = 135.28 um
-   =====  ============  ====  ==================  ==================
+   =====  ============  ====  ==============  ==================  ==================
+   Layer  Edges         Rail  Ends per edge   First centre        Last centre
+   =====  ============  ====  ==============  ==================  ==================
+   M8     West, east    VSS   28              y = 2.08 um         y = 196.48 um
+   M8     West, east    VDD   27              y = 5.68 um         y = 192.88 um
+   M9     North, south  VSS   20              x = 2.08 um         x = 138.88 um
+   M9     North, south  VDD   19              x = 5.68 um         x = 135.28 um
+   =====  ============  ====  ==============  ==================  ==================
 
-Each end is a pin shape 1.6 um wide and 0.04 um deep, and the straps of each
-rail follow at a pitch of 7.2 um.
+Each end is a pin shape 1.6 um wide and 0.04 um deep, and the ends of each
+rail follow at a pitch of 7.2 um. This gives 92 feed points on VDD and 96 on
+VSS.
 
 5.3 IR drop and current
 -----------------------
 
 The block holds its static IR drop to 3% of the supply on each rail, measured
-from the strap ends, with 4 mW for each active SRAM (Amblygonite-TED
-specification, section 11). The drop of the chip grid up to the strap ends
-adds to it and must be budgeted by the chip. The next table gives the static
-drop that the sign-off of run 11 reported at 0.7 V. It was taken with the
-power of the workload run, 51.7 mW in all, of which the four SRAMs draw 23.7
-mW, about 5.9 mW each and so more than the 4 mW of the specification.
+from the strap ends (Amblygonite-TED specification, section 11). The drop of
+the chip grid up to the strap ends adds to it and must be budgeted by the
+chip. The sign-off IR check of run 18 fed each rail at its 92 or 96 strap
+ends only, 0.8 um inside the die edge, at 0.7 V, with the power of the
+workload run at TT. The next table gives its result.
 
-.. table:: Static IR drop, run 11
+.. table:: Static IR drop, run 18
 
    ====  ========  =======  =====  ===================================
    Rail  Drop      Share    Limit  Worst instance (x, y in um)
    ====  ========  =======  =====  ===================================
-   VDD   7.06 mV   1.01%    3%     ``hold28816`` (36.747, 120.69)
-   VSS   4.34 mV   0.62%    3%     ``delaybuf_84_clk`` (25.974, 101.52)
+   VDD   14.3 mV   2.05%    3%     ``hold26366`` (36.747, 120.69)
+   VSS   8.8 mV    1.26%    3%     ``delaybuf_33_clk`` (78.84, 117.72)
    ====  ========  =======  =====  ===================================
 
-These figures are not the drop from the strap ends. The sign-off took each
-rail as ideal on all its M9 pin shapes (57 for VDD, 60 for VSS), and in the
-final database these are the M9 straps over their whole length together with
-their end shapes. The drop along the M9 straps is therefore left out, the M8
-ends carry no current in that analysis, and the drop with the feed at the
-strap ends has not been measured.
-
-The workload run (one spectrum every 16 cycles) gives 51.7 mW at TT in the
-sign-off of run 11, 0.7 mW of it leakage, so the block draws about 74 mA at
-full load. The figure is an estimate, because its activity comes from a run
-without cell delays, which leaves glitch power out, and the SRAM's power
-rests on its typical-only view.
+The workload run (one spectrum every 16 cycles) gives 51.3 mW at TT, 0.7 mW
+of it leakage, so the block draws about 73 mA at full load. The four SRAMs
+take 23.7 mW of it, 5.9 mW each, more than the 4 mW for each SRAM of the
+specification's limit. At their supply pins the drop is 4.7 to 6.4 mV on VDD
+and 4.0 to 5.6 mV on VSS. The SRAM figures are estimates, because the SRAM
+has a typical-only model (Amblygonite-TED specification, section 5.6). The
+total is an estimate as well, since its activity comes from a simulation
+without cell delays, which leaves glitch power out.
 
 6 Hand-off views
 ================
 
-The Makefile is to build the hand-off views from a clean checkout into
-``build/ted/``. The flow reaches the clock tree so far, so only the SDC exists
-as a hand-off file. The next table lists the views and their planned files.
+6.1 Files
+---------
+
+``make views`` builds the hand-off views from the final database into
+``build/ted/views/``. The next table lists them.
 
 .. table:: Hand-off views
 
-   ================  ============  ==========================================
-   View              Corners       File
-   ================  ============  ==========================================
-   GDS                             ``build/ted/final.gds`` (not built yet)
-   LEF                             ``build/ted/ted.lef`` (not built yet)
-   Liberty           SS, FF        ``build/ted/ted_SS.lib``,
-                                   ``build/ted/ted_FF.lib`` (not built yet)
-   Netlist                         ``build/ted/final.v`` (not built yet)
-   SPEF              SS, FF        ``build/ted/ted_SS.spef``,
-                                   ``build/ted/ted_FF.spef`` (not built yet)
-   SDC               func, shift   ``constraints/ted.sdc``
-   ================  ============  ==========================================
+   =======  ==========================================  ==========================================
+   View     Files                                       Content
+   =======  ==========================================  ==========================================
+   GDS      ``ted.gds``                                 The final layout. The four SRAMs are
+                                                        empty cells, since the kit has no
+                                                        layout for them.
+   LEF      ``ted.lef``                                 Abstract with pins, supply straps and the
+                                                        M1 to M7 obstruction (section 1.3)
+   Liberty  ``ted_func_slow.lib``,                      One model for each mode at SS, TT and FF
+            ``ted_func_typical.lib``,
+            ``ted_func_fast.lib``,
+            ``ted_shift_slow.lib``,
+            ``ted_shift_typical.lib``,
+            ``ted_shift_fast.lib``
+   Netlist  ``ted.v``                                   Without supply pins, tap and filler cells
+   Netlist  ``ted_pg.v``                                With supply pins and every instance of
+                                                        the layout
+   SPEF     ``ted.spef``                                The final extraction, with the kit's only
+                                                        rule set, for all corners
+   SDC      ``ted_func.sdc``, ``ted_shift.sdc``         One for each mode
+   =======  ==========================================  ==========================================
 
-The SDC is one file for both modes, selected by the environment variable
-``SIGNOFF_MODE`` (``func`` or ``shift``). Each Liberty view is to be written
-in a session that loads one corner only, from an SDC without a driving cell
-on the clock ports, so that the arcs of one corner do not take the
-clock-to-output of another.
+6.2 Liberty models and SDC
+--------------------------
+
+Each Liberty model is written in a session that loads one corner only, so
+that the fast model does not take the slow clock-to-output and hide hold
+misses at the top. The session reads the block's SDC of its mode without
+its driving cells and port loads. A driving cell would count the clock
+port's driver into every arc, and the port loads would enter the
+clock-to-output tables twice. Input edges are ideal. The models leave out the
+SDC's derates and clock uncertainty, which the chip applies to their arcs.
+VDD and VSS are supply pins of the models, so a top netlist without supply
+connections leaves no input open.
+
+The hand-off SDC of each mode is written in the slow session, with the
+driving cells and loads set again. It holds the block's clocks,
+uncertainties, derates, exceptions, driving cells, loads and port delays,
+the last against the reference registers of section 3.1, and the mode at
+the ports (section 4.2).
+
+6.3 View check
+--------------
+
+``make check-views`` checks the views against the final database and flat
+timing. It checks that all files are there, that the SPEF is the final
+extraction and the GDS the final layout, and that each SDC gives the clocks,
+the mode at ``scan_en`` and ``scan_mode``, driving cells, loads and port
+delays. It holds the LEF against the database shape by shape, and each
+model's ports, supply pins and clock arcs against the database. The typical
+models must have the same arcs as the slow ones. The slow and fast models
+of both modes are timed against flat timing of the final database in the
+model's terms (the SDC's clocks, modes, exceptions and loads, ideal input
+edges, no port delays and no derate). Setup, hold and clock latency must
+agree within 0.5 ps. Delays to outputs (clock-to-output and through the
+block) must agree within 4.0 ps, since the model writer leaves out the wire
+between the port's driver and the pin.
+
+The check of run 18 gave 3 failures, which the next table lists. All other
+items passed.
+
+.. table:: View check failures, run 18
+
+   ================================================  ==========================================
+   Item                                              Result
+   ================================================  ==========================================
+   SDC of mode ``shift``                             ``scan_en`` not held at 1 at the port, as
+                                                     the SDC held the 9,592 SE pins
+   Clock-to-output of ``apb_prdata[7]``, rising      Model 1,017.1 ps, flat 1,021.1 ps, 4.01 ps
+   ``pclk``, mode ``func`` at SS                     early
+   Clock-to-output of ``apb_prdata[7]``, rising      As in mode ``func``
+   ``pclk``, mode ``shift`` at SS
+   ================================================  ==========================================
+
+The SDC failure was that of the hand-off shift SDC before it stated the mode
+at the port, which ``make views`` does since run 18. The port's wire from
+its driver accounts for 1.31 ps of the 4.01 ps of ``apb_prdata[7]``.
+The linear reading of the model's output table at the 5 fF load is the
+likely rest, which has not been confirmed. A top that times the block with
+these models therefore sees this output up to about 4 ps early at SS.
 
 7 Status
 ========
 
-The block is signed off when the sign-off command gives SIGNOFF PASS on the
-routed design and the project's checks pass. Open items stand in
-``signoff/pending`` with their figures, and the results are recorded in
-runs/. Run 11 is not signed off. Its layout is taken to be that of a clean
-run of commit 0b6733a, which has not been repeated from that one commit. The
-closure run will replace every figure of this note that names run 11.
-``make integration-figures`` measures the pins, the strap ends and the port
-slack again on the final database and SPEF, each corner and mode in a
-session of its own, and rebuilds no stage.
-
-7.1 Open misses
----------------
-
-The next table gives what stayed open after run 11, with the effect of each
-at the boundary.
-
-.. table:: Open misses, run 11
-
-   ==============================  ===================  ============  ==============================================
-   Figure                          Run 11               Limit         At the boundary
-   ==============================  ===================  ============  ==============================================
-   Clock slew at TT                142.8 ps on 19       60 ps         Capture registers of ``sp_data`` clocked
-                                   capture register                   late and with a slow edge
-                                   clock pins
-   Port skew against the mean      52.8 ps at SS on     47.1 ps       The ports of those registers still meet
-                                   12 of 560 port                     their budgets (section 3)
-                                   registers (11 at TT
-                                   and FF)
-   Slew at SS, both modes          0.323 ns on one pin  0.32 ns       None, an internal pin
-                                   (``place22815/A``)
-   Balanced group spread, SS       100.0 ps             80 ps         None, the port budgets count from the mean
-   Placed cells                    70,490               about 50,000  None
-   ==============================  ===================  ============  ==============================================
-
-Most of the clock slew and port skew come from one leaf net of the first
-capture gate. Its eleven registers span 24 by 55 um, and its wire runs on M2
-and M3. The hold repair's legalization, which may move a cell far to find
-room at the SRAM inputs, is the likely cause, but this is not confirmed. The
-spread of all ``clk`` registers at SS is 132.0 ps, which holds the planned
-offsets of the useful-skew groups, and the spread budget of the
-Amblygonite-TED specification, section 8.5, applies within each group. The
-placed count is over the specification's figure at the smallest legal
-``LANES``.
-
-7.2 Weaknesses
+7.1 Open items
 --------------
 
-The next items are known limits of the figures in this note and in the
-Amblygonite-TED power report.
+The block is signed off when the sign-off command gives SIGNOFF PASS on the
+routed design and the project's checks pass. Run 18 ended with sign-off FAIL
+on ``slack`` and ``clocks``, with 27 checks passed, so its figures and views
+are not for release. Run 22 carries fixes for the hold miss, the port skew
+and the hand-off shift SDC, and had not been routed when this note was
+written. The output model's miss on ``apb_prdata[7]`` has no fix yet.
+Release 1.0 waits for a run that signs off, and its hand-off views, power
+report and integration notes will come from that run and renew the figures
+of this note. Run 18 predates the flow changes that make a run repeat from
+its commit, so a new build of commit d777cb8 need not reproduce these
+figures.
 
-* The static IR drop was not measured with the feed at the strap ends
-  (section 5.3).
-* The spectrum bus has +0.5 ps of hold slack at FF, and the path from
-  ``apb_paddr`` to ``apb_prdata`` +37.9 ps of setup slack at SS (section 3).
-* The power figures come from bench activity without cell delays, so glitch
-  power is left out. The switching power of deep logic, the lane multipliers
-  above all, is understated by an unknown amount, so the absolute figures are
-  low and the idle and tracking ratios, if anything, high.
-* The power check cuts each bench run when its window closes, so the bench's
-  end-of-run checks do not run there.
-* The power analysis extracts its own parasitics from the final database,
-  while the clock gate enable checks read the flow's SPEF, both with the same
-  extraction rules.
-* The ratios of the power report leave out the SRAMs, and every figure that
-  rests on the SRAM's typical-only view (read paths, SRAM hold buffers, SRAM
-  power) is an estimate.
-* The tightest clock gate enable has +37.9 ps of setup at SS (``_92173_``,
-  17 cells from ``slot_select[1]_reg``).
-* The scan shift check tests each chain's length and inversion, not the
-  order of its flops, and it shifts both clocks in phase.
+7.2 Misses and weaknesses at the boundary
+-----------------------------------------
+
+The next table gives the known misses and weaknesses of run 18 that matter
+at the boundary.
+
+.. list-table:: Misses and weaknesses at the boundary, run 18
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Item
+     - Run 18
+     - At the boundary
+   * - Hold from ``scan_in[1]``
+     - -6.7 ps at FF, -2.9 ps at TT, into ``capture_data[358]_reg``
+     - The first flop of chain 1 can take the wrong bit in shift. Run 22
+       gives the core inputs 25 ps of hold margin in the flow.
+   * - Hold from ``sp_data``
+     - -3.7, -1.7 and -1.1 ps at FF on bits 30, 504 and 54, -0.8 ps at TT
+       on bit 30, +1.6 ps at SS
+     - The spectrum bus has no hold margin beyond its budget. The margin of
+       run 22 covers ``sp_*`` as well.
+   * - Port register skew
+     - ``det_im[35]_reg`` 53.6 ps after the mean at SS, against 47.05 ps
+     - ``scan_out[1]`` launches late against the mean. Its port still meets
+       its budget (section 3.2).
+   * - Balanced group spread
+     - 99.6 ps at SS against 80 ps, and the moved gate ``_92181_`` 21.9 ps
+       off its plan against 20 ps
+     - None directly, since the port budgets count from the mean
+   * - Output model of ``apb_prdata[7]``
+     - 4.01 ps early at SS against the 4.0 ps tolerance, both modes
+     - A top timed with the models sees this output about 4 ps early at SS
+   * - Hand-off shift SDC
+     - Holds the 9,592 SE pins, not ``scan_en``
+     - Fixed in ``make views`` since run 18. A top timed flat in OpenSTA
+       keeps the SE pins (section 4.2).
+   * - APB through path
+     - +38.6 ps of setup at SS from ``apb_paddr`` to ``apb_prdata``
+     - The least setup slack of any port path
+   * - SRAM model
+     - Typical only, derated 10% for SS
+     - Read paths, SRAM hold buffers, SRAM power and its share of the IR
+       drop are estimates
+   * - SRAM layout
+     - Empty cells in the GDS
+     - The chip's decks see the SRAMs as black boxes
+   * - Scan shift check
+     - Checks each chain's length and inversion, not the order of its flops,
+       and shifts both clocks in phase
+     - The flop order that the tester uses is taken from the stitching
+       report unchecked
