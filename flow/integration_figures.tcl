@@ -107,8 +107,9 @@ foreach key [lsort $keys] {
 # Worst slack of each port group
 # ---------------------------------------------------------------------------
 
+# One path a path group comes back, so they are sorted by slack
 proc worst {delay options} {
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$options]
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$options]
   if {[llength $paths] == 0} {
     return "none"
   }

@@ -120,10 +120,12 @@ set channel [open $liberty w]
 puts -nonewline $channel $text
 close $channel
 
-# The port delays refer to the registers nearest the slow corner's mean
-# clock arrival, as in the slow session of the sign-off run. The held-back
-# driving cells and loads do not change that choice, since the clock
-# port's driver delays every register alike.
+# The port delays refer to the register nearest the slow corner's mean
+# clock arrival. This session and sign-off's slow session can pick
+# different registers within a fraction of a picosecond of the mean (run
+# 18: u_fetch.a_x[633]_reg here, u_fetch.b_x[1102]_reg in sign-off, 0.05 ps
+# apart at SS), since the held-back driving cells shift every register's
+# arrival slightly.
 if {$corner eq "slow"} {
   foreach command $held {
     lassign $command name arguments

@@ -117,7 +117,10 @@ SRAM branches came between -25.4 and +16.2 ps of the mean (``u_mem_ax``
 =========================
 
 - Hold from ``scan_in[1]`` to the first flop of its chain
-  (``capture_data[358]_reg/SI``): -6.7 ps at FF and -2.9 ps at TT. The
+  (``capture_data[358]_reg/SI``): -6.7 ps at FF and -2.9 ps at TT, and
+  from ``sp_data[30]``, ``sp_data[504]`` and ``sp_data[54]`` to their
+  capture registers: -3.7, -1.7 and -1.1 ps at FF (-0.8 ps at TT for
+  ``sp_data[30]``), four endpoints at FF and two at TT in all. The
   core port delays refer to the register nearest the mean clock arrival.
   Sign-off picks it in a session of one corner and chose
   ``u_fetch.b_x[78]_reg``, 18.6 ps ahead of the mean at FF; the flow, with

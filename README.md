@@ -23,9 +23,10 @@ The block is **not signed off**. The last whole sign-off run is run 18
 clean clone and an empty build folder, resumed once at the same commit. It
 ended `SIGNOFF FAIL` with 27 checks passed and two failed:
 
-- `slack`: setup met at every corner (+4.6 ps at SS), hold missed from
-  `scan_in[1]` to the first flop of its chain, by 6.7 ps at FF and 2.9 ps
-  at TT. The core port delays refer to the register nearest the mean clock
+- `slack`: setup met at every corner (+4.6 ps at SS), hold missed at four
+  input ports, from `scan_in[1]` to the first flop of its chain by 6.7 ps
+  at FF and 2.9 ps at TT, and from three `sp_data` bits to their capture
+  registers by up to 3.7 ps at FF. The core port delays refer to the register nearest the mean clock
   arrival, and sign-off's choice of it, one corner a session, stood
   17.4 ps ahead of the flow's at FF.
 - `clocks`: clock slew met (32.3 ps at TT against 60 ps); port skew of
