@@ -927,13 +927,17 @@ only at their ends on the die edge, M9 at the north and south edges and M8 at
 the west and east edges, which is where a chip grid meets a macro that uses
 the top layers itself. Feeding the straps over their whole length from above
 would hide the drop. Static IR drop is held to 3% of the supply on each rail,
-with 4 mW for each active SRAM. The total current is about 57 mA (estimate),
-of which 23 mA are the four SRAMs at 0.7 V. About 45% of M9 carries the two
-rails. The sign-off configuration feeds each rail at the die-edge ends of its
-straps only, 92 points on VDD and 96 on VSS, which ``flow/supply_sources.tcl``
-writes from the power grid database. On the final database of run 11 the
-sign-off IR check gave 2.00% on VDD and 1.29% on VSS with these feed points,
-against 1.01% and 0.62% with the straps fed over their whole length.
+with 4 mW for each active SRAM. The total current was planned at about
+57 mA, of which 23 mA are the four SRAMs at 0.7 V. About 45% of M9 carries
+the two rails. The sign-off configuration feeds each rail at the die-edge
+ends of its straps only, 92 points on VDD and 96 on VSS, which
+``flow/supply_sources.tcl`` writes from the power grid database. On the
+final database of run 11 the sign-off IR check gave 2.00% on VDD and 1.29%
+on VSS with these feed points, against 1.01% and 0.62% with the straps fed
+over their whole length. Run 18's sign-off took 51.3 mW at TT (about
+73 mA), of which the four SRAMs drew 23.7 mW (5.9 mW each, more than the
+4 mW planned), and gave 2.05% on VDD and 1.26% on VSS. The SRAM figures
+are estimates, since the SRAM has a typical-only model.
 
 12 Budgets
 ==========
