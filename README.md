@@ -48,8 +48,12 @@ move for scan ports and for gates with gates below, the VCD read without
 real values, the hand-off shift SDC with `scan_en` at the port, and the
 SRAM branch rule of specification 8.6. It also carries the flow's own
 cell mirroring and name-ordered odb lists, so that a commit gives one
-layout (section Known weaknesses). It was started from a clean clone at
-19:30 and had not ended when this page was written.
+layout (section Known weaknesses). It was started from a clean clone and
+was in detailed routing when this page was written
+([runs/22_port_ends.rst](runs/22_port_ends.rst)). A second build of the
+same commit gave databases equal byte for byte up to global route. Its
+clock stage ended at WNS +1.7 ps, and its global-route repair at WNS
+-3.6 ps, TNS -6.1 ps, hold +0.5 ps at FF, with no overflow.
 
 Run 14 (commit 8265975, [runs/14_early_gates.rst](runs/14_early_gates.rst))
 passed sign-off's `slack` on its layout (setup +8.2 ps at SS, hold
@@ -62,7 +66,9 @@ Open (each stands in `signoff/pending` with its figure):
 - `clocks`: port skew of one scan chain end, run 18; fixed in run 22, not
   yet routed.
 - The balanced group's spread at SS, 99.6 ps routed in run 18 against the
-  80 ps budget, and the moved gate `_92181_` 21.9 ps off its plan.
+  80 ps budget, and the moved gate `_92181_` 21.9 ps off its plan. Run 22's
+  clock stage estimate is 98.5 ps: small gates at the ends move again after
+  their own correction when the trees above them change.
 - The view check's tolerance on delays to outputs, missed by 0.01 ps on
   `apb_prdata[7]` in run 18.
 - Release 1.0 (hand-off views under `[[rebuilt]]`, power report and
@@ -95,9 +101,9 @@ Open (each stands in `signoff/pending` with its figure):
   randomization off), and the scan swap removed tie nets in the order of
   their odb handles, which follow memory addresses. The flow now mirrors
   cells with its own procedure (`flow/mirror.tcl`) and sorts such lists by
-  name; four scan-swap sessions then gave one database. Whether a whole
-  run repeats is checked by a second build of run 22's commit up to global
-  route, which had not ended when this page was written.
+  name; four scan-swap sessions then gave one database, and a second build
+  of run 22's commit was equal to run 22 byte for byte up to global route.
+  Detailed routing and the later stages were not built twice.
 - `duplicates` shows repeated code in the flow that runs of record use:
   the gate loop of the early-gate pad and of the port-gate move in
   `flow/cts.tcl`, and the register walks `leaf_registers` and
