@@ -10,11 +10,11 @@ full scan and clock gating.
 
 ![Routed layout of the ted level](runs/layout.png)
 
-The picture is the routed layout of run 11 in [runs/runs.csv](runs/runs.csv),
+The picture is the routed layout of run 18 in [runs/runs.csv](runs/runs.csv),
 drawn from its GDS with M3 to M7 only: the SRAM columns lie along the north
 edge, the fetch fills the channel between them, and the lanes, the back end
 and the control logic lie below. [runs/place.png](runs/place.png) colours
-the placed cells of run 04 by unit.
+the placed cells of run 22 by unit.
 
 ## Status
 
