@@ -184,9 +184,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 16 min 19 s at commit 68e3577
-(`ci: 8 passed, 0 failed`), while a layout run and a sign-off run shared
-the machine.
+A clean clone with an empty HOME ran it in 14 min 12 s at commit db22e4a
+(`ci: 8 passed, 0 failed`), while a layout run shared the machine.
 
 Other targets:
 
