@@ -300,8 +300,8 @@ check-targets-fault: $(BUILD_DIR)/final.odb
 	grep "FAIL SLVT cells" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL clk mean insertion delay, slow" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL clk balanced spread, slow" $(BUILD_DIR)/check_targets_fault.log
-	grep "FAIL u_ctrl.u_status_gate.u_icg offset off plan, slow" $(BUILD_DIR)/check_targets_fault.log
-	grep "FAIL skew group u_ctrl.u_status_gate.u_icg has [0-9]* registers" $(BUILD_DIR)/check_targets_fault.log
+	grep "FAIL .* offset off plan, slow" $(BUILD_DIR)/check_targets_fault.log
+	grep "FAIL skew group .* has [0-9]* registers" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL cannot measure: .*skew_groups_fault.rpt line [0-9]* unparsed" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL u_ring.u_mem_by.u_ram off clk mean, slow" $(BUILD_DIR)/check_targets_fault.log
 

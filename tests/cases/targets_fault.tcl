@@ -80,10 +80,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One delay cell more ahead of the status gate, which the clock stage had
-# moved later by four buffers, so that its offset leaves its plan
-set status_gate [$block findInst u_ctrl.u_status_gate.u_icg]
-delay_loads [[$status_gate findITerm CLK] getNet] 1 fault_skew_delay
+# One delay cell more ahead of the first gate that the clock stage moved
+# for useful skew, so that its offset leaves its plan. The gate is read from
+# the skew group report, since the moves differ from one layout to another.
+set moved_gate ""
+set channel [open $::skew_groups_file]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+)\s+\d+\s+-?[0-9.]+$} $line -> name]} {
+    set moved_gate [$block findInst $name]
+    break
+  }
+}
+close $channel
+if {$moved_gate eq "" || $moved_gate eq "NULL"} {
+  error "targets_fault: no moved gate in $::skew_groups_file"
+}
+delay_loads [[$moved_gate findITerm CLK] getNet] 1 fault_skew_delay
 
 # A skew group report with a line that no reader can take
 set damaged $::build/skew_groups_fault.rpt
