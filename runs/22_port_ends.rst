@@ -22,8 +22,8 @@ ea1d741 with an empty build folder, on 8 threads, started at 19:30 on
 Runs 19 to 21 (commits 520e931, 980b391 and 645a783) were stopped in their
 first stages as these changes came, and gave no figure.
 
-This record gives the run up to global route, where it stood when this
-round ended. It is not a run of record until it ends.
+This record gives the run up to the project's checks; the sign-off
+command was still running when this round ended.
 
 2 Repeatability
 ===============
@@ -82,3 +82,46 @@ under ``u_accum``'s gate behind a delay buffer.
 Global routing had no overflow. The repair ended 2.7 ps further from zero
 in setup than run 18's, which went from -0.9 ps here to +4.6 ps in its
 final database through detailed routing and the ECO's SLVT swaps.
+
+4 Detailed route, ECO and final
+===============================
+
+Detailed routing ended with no violation. The ECO found WNS +9.0 ps at SS
+and -12.1 ps of hold at FF on the routed parasitics, made 11 hold swaps to
+LVT and added 427 hold buffers, and its reroute ended with no violation.
+After the swaps alone its report gave -1,013.8 ps on one endpoint, which the
+buffer step's own timing no longer showed (+9.0 ps); the cause was not
+traced.
+
+.. table:: Final database, flow's mode, SPEF of the final extraction (``final.rpt``)
+
+   ======================  ==========  ==========
+   Figure                  Run 18      Run 22
+   ======================  ==========  ==========
+   WNS, TNS at SS          +4.6, 0     +11.1, 0
+   Hold at SS, FF          27.6, 5.2   26.7, 1.8
+   Cells                   69,773      71,233
+   Cell area               10,369.1    10,470.6
+   ======================  ==========  ==========
+
+.. table:: Project checks of run 22 (``make signoff``)
+
+   ======================  ========  ==========================================
+   Step                    Result    Detail
+   ======================  ========  ==========================================
+   scan-shift, fault       passed    9 chains; the fault case fails 2 of 9
+   targets                 failed    balanced spread 94.5 ps against 80 ps;
+                                     every other target met, SRAM branches
+                                     within 15.1 ps of the mean
+   targets-fault           failed    the fault case delayed
+                                     ``u_ctrl.u_status_gate``, which run 22
+                                     did not move for useful skew, so no
+                                     planned offset could miss (fixed in
+                                     98a8d6a: the case takes the first moved
+                                     gate from the report)
+   power, fault            passed    idle 2.4%, tracking 6.5% of full load
+                                     (37.50 mW at TT)
+   views, fault            passed    12,408 items, none failed
+   four-state, floorplan   passed    each with its fault case
+   ======================  ========  ==========================================
+

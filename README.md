@@ -42,18 +42,21 @@ once the dump was read without real values: idle 2.4%, tracking 6.5% of
 full load); the view check failed the shift SDC and one output delay of
 the models (4.01 ps against 4.0 ps).
 
-Run 22 (commit ea1d741) carries a fix for each miss but the last: a
-25 ps hold margin on the core inputs in the flow's mode, the port-gate
-move for scan ports and for gates with gates below, the VCD read without
-real values, the hand-off shift SDC with `scan_en` at the port, and the
-SRAM branch rule of specification 8.6. It also carries the flow's own
-cell mirroring and name-ordered odb lists, so that a commit gives one
-layout (section Known weaknesses). It was started from a clean clone and
-was in detailed routing when this page was written
-([runs/22_port_ends.rst](runs/22_port_ends.rst)). A second build of the
-same commit gave databases equal byte for byte up to global route. Its
-clock stage ended at WNS +1.7 ps, and its global-route repair at WNS
--3.6 ps, TNS -6.1 ps, hold +0.5 ps at FF, with no overflow.
+Run 22 (commit ea1d741, [runs/22_port_ends.rst](runs/22_port_ends.rst))
+carries a fix for each miss of run 18: a 25 ps hold margin on the core
+inputs in the flow's mode, the port-gate move for scan ports and for gates
+with gates below, the VCD read without real values, the hand-off shift SDC
+with `scan_en` at the port, and the SRAM branch rule of specification 8.6.
+It also carries the flow's own cell mirroring and name-ordered odb lists,
+so that a commit gives one layout: a second build of the same commit gave
+databases equal byte for byte up to global route. Its final database gave
+WNS +11.1 ps at SS and hold +1.8 ps at FF in the flow's mode, 71,233 cells
+and 10,470.6 um2, routed with no violation. Its project checks passed but
+two: the target check's balanced spread (94.5 ps against 80 ps) and the
+target check's fault case, which named a gate that run 22 did not move
+(fixed since, in 98a8d6a). The power check gave idle 2.4% and tracking
+6.5% of full load, and the view check passed every item. The sign-off
+command was still running when this page was written.
 
 Run 14 (commit 8265975, [runs/14_early_gates.rst](runs/14_early_gates.rst))
 passed sign-off's `slack` on its layout (setup +8.2 ps at SS, hold
@@ -62,15 +65,17 @@ and [runs/13_centred_leaves.rst](runs/13_centred_leaves.rst) give the
 clock-stage work before it.
 
 Open (each stands in `signoff/pending` with its figure):
-- `slack`: hold from `scan_in[1]`, run 18; fixed in run 22, not yet routed.
-- `clocks`: port skew of one scan chain end, run 18; fixed in run 22, not
-  yet routed.
+- `slack`: hold from `scan_in[1]` and three `sp_data` bits, run 18; run 22
+  carries the fix, and its sign-off had not ended.
+- `clocks`: port skew of one scan chain end, run 18; run 22 carries the
+  fix, and its sign-off had not ended.
 - The balanced group's spread at SS, 99.6 ps routed in run 18 against the
-  80 ps budget, and the moved gate `_92181_` 21.9 ps off its plan. Run 22's
-  clock stage estimate is 98.5 ps: small gates at the ends move again after
-  their own correction when the trees above them change.
+  80 ps budget, and the moved gate `_92181_` 21.9 ps off its plan; 94.5 ps
+  routed in run 22, where every moved gate kept to its plan. Small gates
+  at the ends move again after their own correction when the trees above
+  them change.
 - The view check's tolerance on delays to outputs, missed by 0.01 ps on
-  `apb_prdata[7]` in run 18.
+  `apb_prdata[7]` in run 18 and met on run 22's layout.
 - Release 1.0 (hand-off views under `[[rebuilt]]`, power report and
   integration notes from the release run) waits for a run that signs off.
 
