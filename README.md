@@ -74,8 +74,6 @@ Open (each stands in `signoff/pending` with its figure):
   routed in run 22, where every moved gate kept to its plan. Small gates
   at the ends move again after their own correction when the trees above
   them change.
-- The view check's tolerance on delays to outputs, missed by 0.01 ps on
-  `apb_prdata[7]` in run 18 and met on run 22's layout.
 - Release 1.0 (hand-off views under `[[rebuilt]]`, power report and
   integration notes from the release run) waits for a run that signs off.
 
@@ -115,6 +113,10 @@ Open (each stands in `signoff/pending` with its figure):
   `gate_registers` in `flow/clock_procs.tcl`. They are left as they are
   while the runs of that code are open, since a merge changes the flow's
   inputs.
+- The Liberty models' delays to outputs can lie up to about 4 ps under
+  flat timing: `apb_prdata[7]`'s clock-to-output was 4.01 ps early at SS
+  in run 18 (0.01 ps over the view check's tolerance), of which the port's
+  own wire takes 1.31 ps. Run 22's views met the tolerance on every item.
 - The clock stage's estimate of a long clock wire is pessimistic: the
   branch to `u_mem_ax` came 41.9 ps after the register mean on the
   estimate and 2.7 ps after it once routed (run 18), so the SRAM branch
