@@ -87,8 +87,9 @@ Open (each stands in `signoff/pending` with its figure):
   commit that meets an APB reset is dropped or taken whole). The
   accumulator's term in the root clock enable changes only power, since the
   fetch's spacing counter keeps the gate open longer.
-- The placed count is 41% over the 50,000 of the specification at the
-  smallest legal `LANES`.
+- The placed count is 42% over the first estimate of 50,000 at the
+  smallest legal `LANES` (71,233 in run 22); specification 12.2 gives the
+  breakdown.
 - The power check cuts each bench run when its window closes, so the
   bench's end-of-run checks do not run there, and zero-delay activity leaves
   glitches out. The scan shift simulation checks chain lengths, not the
@@ -139,29 +140,30 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | no negative slack at 941 ps | +14.7 ps | run 11, sign-off `slack` |
-| Hold at SS, TT and FF | no negative slack | +10.8, +9.5 and +0.5 ps | run 11, sign-off `slack` |
-| Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | bench `test=workload` |
-| Latency | 38 + 64/LANES = 54 cycles | 42 | bench `test=workload` |
+| Core clock, setup at SS | no negative slack at 941 ps | +4.6 ps | run 18, sign-off `slack` |
+| Hold at SS, TT and FF | no negative slack | +0.04, -2.9 and -6.7 ps (missed) | run 18, sign-off `slack` |
+| Core clock, setup and hold in the flow | | +11.1 ps at SS, +1.8 ps at FF | run 22, `final.rpt` |
+| Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | run 18, sign-off `bench` (`test=workload`) |
+| Latency | 38 + 64/LANES = 54 cycles | 42 | run 18, sign-off `bench` (`test=workload`) |
 | LANES | 4, 5 or 6 | 4 (ID register) | bench `test=workload` |
-| Placed cells | about 50,000 | 70,490 (51,602 synthesized) | run 11 |
+| Placed cells | about 50,000 | 71,233 (51,602 synthesized) | run 22, `final.rpt` |
 | Starting utilization | 54% | 54.2% | run 04 |
 | Outline | H = 1.4 W | 141.2 x 197.6 um | run 04 |
-| SLVT share | at most 35% of cells | 19.9% | run 11, target check |
-| Flops behind clock gates | at least 90% | 99.3% | run 11, target check |
-| Idle power / full load | at most 12% | 2.6% | run 11, power check |
-| Tracking power / full load | at most 20% | 6.7% | run 11, power check |
-| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 507.2 ps, 132.0 ps, 20.5 ps | run 11, target check |
-| Static IR drop | 3% per rail | 1.01% (7.1 mV) | run 11, sign-off `ir` |
+| SLVT share | at most 35% of cells | 20.4% | run 22, target check |
+| Flops behind clock gates | at least 90% | 99.3% | run 22, target check |
+| Idle power / full load | at most 12% | 2.4% | run 22, power check |
+| Tracking power / full load | at most 20% | 6.5% | run 22, power check |
+| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 451.0 ps, 94.5 ps (missed), 15.1 ps | run 22, target check |
+| Port skew at SS | 47.05 ps | 53.6 ps (missed) | run 18, sign-off `clocks` |
+| Static IR drop | 3% per rail | 2.05% (14.3 mV) on VDD | run 18, sign-off `ir` |
 
-The whole sign-off run on run 11 gave the next verdicts.
+The whole sign-off run on run 18 gave the next verdicts.
 
 | Verdict | Checks |
 |---|---|
-| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, sdc, constrained, exceptions, goals |
-| FAIL | slack, rtl, drc, each only on a pending row that had nothing left to hold (removed since) |
-| OPEN | clocks, electrical (in `signoff/pending`) |
-| N/A | frozen, rebuilt, antenna (the kit has no antenna rules), levels, faults, record (`--record` run) |
+| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, electrical, sdc, constrained, exceptions, goals, faults |
+| FAIL | slack (hold at four input ports), clocks (port skew of one scan chain end) |
+| N/A | frozen, antenna (the kit has no antenna rules), rebuilt (no view committed yet), levels, record (`--record` run) |
 
 ## Layout of the repository
 
