@@ -191,6 +191,16 @@ $(VIEWS)/ted.gds: $(BUILD_DIR)/final.gds
 
 views: $(VIEW_FILES)
 
+# The committed hand-off views (views/), copied from a build. The sign-off
+# run's rebuilt check compares them with those that it built.
+RELEASE_VIEWS := $(VIEW_LIBS) $(VIEW_MODES:%=$(VIEWS)/ted_%.sdc) $(VIEWS)/ted.lef
+
+.PHONY: release-views
+release-views:
+	for file in $(RELEASE_VIEWS); do test -s $$file || { echo "release-views: $$file missing"; exit 1; }; done
+	mkdir -p views
+	cp $(RELEASE_VIEWS) views/
+
 # ---------------------------------------------------------------------------
 # Placement picture
 # ---------------------------------------------------------------------------

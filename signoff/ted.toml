@@ -210,3 +210,22 @@ needs   = ["build/ted/final.odb", "build/ted/final.spef", "build/ted/final.gds",
            "build/ted/views/ted_func_slow.lib", "build/ted/views/ted_func_typical.lib", "build/ted/views/ted_func_fast.lib",
            "build/ted/views/ted_shift_slow.lib", "build/ted/views/ted_shift_typical.lib", "build/ted/views/ted_shift_fast.lib"]
 release = true
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The committed views (make release-views copies them from a build) must
+# equal those that this run built: the Liberty models of both modes at SS,
+# TT and FF, the abstract LEF and the hand-off SDC of each mode.
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/ted/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/ted/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/ted/views/*.sdc"
