@@ -14,9 +14,11 @@ runs on a core clock of 941 ps (``clk``) and an APB clock of 10 ns
 (``pclk``). ``LANES`` is 4 in the hardened block, and software reads it from
 the ID register.
 
-The measured figures of this note come from run 18 (commit d777cb8), from
-its routed layout, extracted parasitics, sign-off and hand-off views. Run 18
-did not sign off (section 7), and the release run will renew the figures.
+The measured figures of this note come from run 23, a clean build of commit
+3db2e7e from an empty build folder, and from its routed layout, extracted
+parasitics, sign-off and hand-off views. Release 1.0 is made from run 24, a
+clean build of the release commit. That commit adds only the hand-off views
+of run 23 to commit 3db2e7e, so run 24 repeats the layout stages of run 23.
 
 The outline is 141.156 um wide and 197.64 um high, a rectangle with height
 1.4 times width (Amblygonite-TED specification, section 10.1), with its
@@ -33,7 +35,7 @@ the abstract, grouped by bus and edge. Positions are pin centres along the
 edge, measured from the south-west corner, so they are y on the west and
 east edges and x on the south edge.
 
-.. table:: Signal pins, run 18
+.. table:: Signal pins, run 23
 
    ================================================  ====  =====  =====  ====  =========  =========
    Ports                                             Dir.  Edge   Layer  Pins  From (um)  To (um)
@@ -97,13 +99,13 @@ The block takes two clocks at its ports, asynchronous to each other, and has
 a clock tree behind each. The next table gives their periods in each mode and
 the input capacitance of the clock pin in the Liberty models.
 
-.. table:: Clocks at the boundary, run 18
+.. table:: Clocks at the boundary, run 23
 
    ========  ===================  =========  =======================  ====================
    Clock     ``func``             ``shift``  Pin capacitance, SS, FF  Source
    ========  ===================  =========  =======================  ====================
-   ``clk``   941 ps (1.0625 GHz)  10 ns      18.7 fF, 19.1 fF         Core clock of the DSP
-   ``pclk``  10 ns                10 ns      10.6 fF, 11.0 fF         APB clock of the host
+   ``clk``   941 ps (1.0625 GHz)  10 ns      16.9 fF, 17.3 fF         Core clock of the DSP
+   ``pclk``  10 ns                10 ns      10.8 fF, 11.3 fF         APB clock of the host
    ========  ===================  =========  =======================  ====================
 
 No clock is divided or generated inside, and no clock leaves the block. The
@@ -121,29 +123,30 @@ parasitics. Each arrival is midway between the early and the late arrival.
 SS is 0.63 V and 100 C, and FF is 0.77 V and 0 C. The mean is the figure
 that the port budgets count from (section 3).
 
-.. table:: Register clock arrival, run 18
+.. table:: Register clock arrival, run 23
 
    ========  ======  =========  ==========  =========  ==========  =========
    Clock     Corner  Registers  Earliest    Mean       Latest      Spread
    ========  ======  =========  ==========  =========  ==========  =========
-   ``clk``   SS      9,455      383.8 ps    455.7 ps   510.7 ps    126.9 ps
-   ``clk``   FF      9,455      224.5 ps    268.2 ps   298.4 ps    74.0 ps
-   ``pclk``  SS      137        147.8 ps    155.9 ps   159.0 ps    11.1 ps
-   ``pclk``  FF      137        85.9 ps     90.9 ps    93.4 ps     7.5 ps
+   ``clk``   SS      9,455      380.8 ps    451.0 ps   475.4 ps    94.5 ps
+   ``clk``   FF      9,455      225.7 ps    265.3 ps   288.3 ps    62.7 ps
+   ``pclk``  SS      137        147.2 ps    156.4 ps   160.2 ps    13.1 ps
+   ``pclk``  FF      137        85.7 ps     91.2 ps    93.8 ps     8.1 ps
    ========  ======  =========  ==========  =========  ==========  =========
 
-Sign-off gives the same means at SS and FF, and 336.1 ps (``clk``) and
-114.4 ps (``pclk``) at TT (0.70 V, 25 C). The spread of ``clk`` holds the
-planned offsets of the four gates that the clock stage moved for useful
-skew (Amblygonite-TED specification, sections 8.5 and 8.6). Within the
-balanced group it is 99.6 ps at SS, against the 80 ps budget (section 7).
-The four SRAM clock pins arrive between 25.4 ps before and 13.7 ps after the
-``clk`` mean at SS, and between 14.4 ps before and 30.2 ps after it at FF.
+Sign-off gives the same means at SS and FF, and 332.2 ps (``clk``) and
+114.8 ps (``pclk``) at TT (0.70 V, 25 C). The clock stage moved two gates for
+useful skew (Amblygonite-TED specification, sections 8.5 and 8.6). The
+registers below them arrive within 20 ps of their planned offsets and inside
+the range of the balanced group, so the spread of ``clk`` is that of the
+balanced group, 94.5 ps at SS against the 80 ps budget (section 7). The four
+SRAM clock pins arrive between 15.1 ps and 7.0 ps before the ``clk`` mean at
+SS, and between 11.5 ps before and 15.1 ps after it at FF.
 
 The Liberty models carry each tree as a minimum and a maximum clock tree
-path on the clock pin. For a rising ``clk`` these are 343.7 ps and 492.6 ps
-at SS and 207.9 ps and 293.0 ps at FF, and for ``pclk`` 120.8 ps and
-138.9 ps at SS and 75.0 ps and 86.0 ps at FF. The chip balances against the
+path on the clock pin. For a rising ``clk`` these are 343.5 ps and 457.3 ps
+at SS and 210.6 ps and 281.0 ps at FF, and for ``pclk`` 119.8 ps and
+139.4 ps at SS and 74.8 ps and 86.4 ps at FF. The chip balances against the
 mean of the table above, not against these arcs, because the port budgets
 count from it.
 
@@ -187,23 +190,26 @@ port. The SDC takes each input and output delay against its clock at the
 clock pin of one reference register, the register whose arrival lies
 nearest the mean in the session that reads it. The hand-off SDC of each mode
 was written in a session of the slow corner and names
-``u_fetch.a_x[633]_reg`` for ``clk`` and ``u_apb.copy_spectra[14]_reg`` for
-``pclk``. The next table gives their arrival against the mean of section
-2.2.
+``u_fetch.b_x[707]_reg`` for ``clk`` and ``u_apb_reset_sync.sync[0]_reg``
+for ``pclk``. The next table gives their arrival against the mean of section
+2.2, timed on the final database and its extracted parasitics with the
+block's SDC, one corner in each session.
 
-.. table:: Reference registers of the hand-off SDC, run 18
+.. table:: Reference registers of the hand-off SDC, run 23
 
-   ==============================  ========  ==========  =========  ==========  =========
-   Register                        Clock     Arrival SS  Mean SS    Arrival FF  Mean FF
-   ==============================  ========  ==========  =========  ==========  =========
-   ``u_fetch.a_x[633]_reg``        ``clk``   455.7 ps    455.7 ps   269.6 ps    268.2 ps
-   ``u_apb.copy_spectra[14]_reg``  ``pclk``  156.8 ps    155.9 ps   91.5 ps     90.9 ps
-   ==============================  ========  ==========  =========  ==========  =========
+   ==================================  ========  ==========  =========  ==========  =========
+   Register                            Clock     Arrival SS  Mean SS    Arrival FF  Mean FF
+   ==================================  ========  ==========  =========  ==========  =========
+   ``u_fetch.b_x[707]_reg``            ``clk``   451.0 ps    451.0 ps   262.5 ps    265.3 ps
+   ``u_apb_reset_sync.sync[0]_reg``    ``pclk``  157.4 ps    156.4 ps   91.0 ps     91.2 ps
+   ==================================  ========  ==========  =========  ==========  =========
 
 Sign-off reads the block's SDC in a session of each corner and so chooses
-the reference again at each. For ``clk`` it chose ``u_fetch.b_x[1102]_reg``
-at SS, ``u_fetch.a_x[1358]_reg`` at TT and ``u_fetch.b_x[78]_reg`` at FF,
-and the choices at SS and FF lie within 0.01 ps of the mean of their corner.
+the reference again at each. For ``clk`` it chose ``u_fetch.a_y[532]_reg``
+at SS, ``hold_dropped[14]_reg`` at TT and ``u_fetch.a_y[355]_reg`` at FF,
+each within 0.01 ps of the mean of its corner. For ``pclk`` it chose
+``u_cdc.snapshot_request_reg``, ``u_apb_reset_sync.sync[1]_reg`` and
+``u_apb_reset_sync.stretch[0]_reg``, each within 0.2 ps of the mean.
 
 An input with a budget of 375 ps must be valid at its pin 375 ps after the
 clock edge reaches the reference register, and it may change no earlier than
@@ -214,16 +220,18 @@ or take the difference from its budget.
 
 The mean stands for every register on a port path only if each lies close
 to it. Sign-off holds the 560 ``clk`` port registers within 5% of the period
-of the mean (47.05 ps) at SS, TT and FF in mode ``func``. Run 18 misses this
-at SS on one register, ``det_im[35]_reg``, 53.6 ps after the mean, which is
-the last flop of scan chain 1 and launches ``scan_out[1]``. It lies 38.1 ps
-after the mean at TT and 29.1 ps after it at FF.
+of the mean (47.05 ps) at SS, TT and FF in mode ``func``. Run 23 misses this
+at SS on 25 registers, the ones that launch the ``tp_*`` outputs
+(``tp_phase[23:0]`` and ``tp_valid``). They arrive 47.8 to 49.9 ps before
+the mean, the earliest being ``tp_phase[10]_reg``, which lies 35.7 ps before
+the mean at TT and 27.9 ps before it at FF. The 126 ``pclk`` port registers
+lie within 9.2 ps of their mean.
 
 ``rst_n`` and ``presetn`` carry no budget against a clock. Each enters a
 two-flop synchronizer, so each path from them is bounded by one period of its
 clock without clock latency (941 ps from ``rst_n``, 10 ns from ``presetn``)
 and has no hold check. The path from ``rst_n`` meets its bound with
-+404.8 ps at SS and +627.0 ps at FF.
++404.4 ps at SS and +628.8 ps at FF.
 
 3.2 Measured port slack
 -----------------------
@@ -232,42 +240,43 @@ The next table gives the budgets and the worst slack of each group of ports
 in mode ``func``, timed on the final database and its extracted parasitics
 with the block's SDC, its uncertainty and derates, one corner in each
 session (``make integration-figures``). The figures agree with the
-sign-off timing of run 18.
+sign-off timing of run 23.
 
-.. table:: Port budgets and worst port slack in mode func, run 18
+.. table:: Port budgets and worst port slack in mode func, run 23
 
    ===============  =====================  ==========  ==========  ==========  ==========
    Ports            Budget, load           Setup, SS   Hold, SS    Setup, FF   Hold, FF
    ===============  =====================  ==========  ==========  ==========  ==========
-   ``sp_*`` in      0 to 375 ps            +106.2 ps   +1.6 ps     +269.2 ps   -3.7 ps
-   ``tp_*`` out     0 to 470 ps, 10 fF     +152.3 ps   +133.5 ps   +279.5 ps   +66.1 ps
-   ``apb_*`` in     0 to 4.5 ns            +38.6 ps    +66.5 ps    +351.0 ps   +26.0 ps
-   ``apb_*`` out    0 to 4.5 ns, 5 fF      +38.6 ps    +162.0 ps   +351.0 ps   +79.7 ps
-   ``scan_in``      0 to 45% of period     +209.9 ps   +0.0 ps     +350.8 ps   -6.7 ps
-   ``scan_out``     0 to 45% of period,    +264.1 ps   +109.7 ps   +369.7 ps   +56.0 ps
+   ``sp_*`` in      0 to 375 ps            +53.3 ps    +103.0 ps   +241.0 ps   +42.0 ps
+   ``tp_*`` out     0 to 470 ps, 10 fF     +136.0 ps   +111.6 ps   +273.2 ps   +51.2 ps
+   ``apb_*`` in     0 to 4.5 ns            +41.5 ps    +62.4 ps    +352.1 ps   +23.8 ps
+   ``apb_*`` out    0 to 4.5 ns, 5 fF      +41.5 ps    +164.2 ps   +352.1 ps   +80.8 ps
+   ``scan_in``      0 to 45% of period     +154.3 ps   +33.0 ps    +317.4 ps   +10.2 ps
+   ``scan_out``     0 to 45% of period,    +274.3 ps   +95.8 ps    +374.1 ps   +42.1 ps
                     5 fF
    ===============  =====================  ==========  ==========  ==========  ==========
 
-Two groups miss hold at FF. ``scan_in[1]`` into the first flop of its chain
-(``capture_data[358]_reg``) has -6.7 ps at FF and -2.9 ps at TT. The
-spectrum bus misses on three bits into their capture registers at FF
-(``sp_data[30]`` by 3.7 ps, ``sp_data[504]`` by 1.7 ps and ``sp_data[54]``
-by 1.1 ps), and ``sp_data[30]`` misses by 0.8 ps at TT. Sign-off counts
-these four endpoints at FF and two at TT. At SS the spectrum bus keeps
-+1.6 ps of hold, so it has no margin beyond its budget.
+Every group meets setup and hold at SS and FF, and sign-off finds no port
+miss at TT either. The least hold slack of any port is that of
+``scan_in[8]`` into the first flop of chain 8 (``shadow_ki[2]_reg``),
++10.2 ps at FF and +17.8 ps at TT. The spectrum bus keeps +42.0 ps of hold
+at FF (``sp_data[409]``) and +70.8 ps at TT (``sp_data[53]``), because the
+flow times the core inputs for hold with a margin ahead of the reference
+register. Its least setup slack, +53.3 ps at SS, is on ``sp_valid`` into
+the enable of a capture clock gate.
 
 One path crosses the block without a register, from ``apb_paddr`` through
-the read data select to ``apb_prdata``. It takes 661 ps between the pins at
+the read data select to ``apb_prdata``. It takes 658 ps between the pins at
 SS and is timed against both APB budgets in one ``pclk`` period, which sets
-the +38.6 ps of both APB rows at SS (``apb_paddr[8]`` to
-``apb_prdata[19]``).
+the +41.5 ps of both APB rows at SS (``apb_paddr[8]`` to
+``apb_prdata[5]``).
 
 In mode ``shift`` the hold figures of the table are those of mode ``func``.
-Setup keeps +38.6 ps on the same APB path, and any other path of the mode
-has at least +3,825.8 ps at SS in the sign-off timing. That path runs from
-``scan_en`` into a clock gate's SE pin, because the block's SDC leaves
-``scan_en`` free in this mode (section 4.2) and times it against its scan
-budget.
+Setup keeps +41.5 ps on the same APB path, and any path that does not cross
+the block from the APB inputs has at least +3,907.6 ps at SS in the sign-off
+timing. That path runs from ``scan_en`` into a clock gate's SE pin, because
+the block's SDC leaves ``scan_en`` free in this mode (section 4.2) and times
+it against its scan budget.
 
 4 Scan
 ======
@@ -277,11 +286,11 @@ budget.
 
 Scan has nine chains, eight on ``clk`` and one on ``pclk``. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``. The next table gives the chains of
-run 18 from the stitching report of the build (``scan_chains.rpt``), which
+run 23 from the stitching report of the build (``scan_chains.rpt``), which
 also lists the flops of each chain in order from scan in. The wire is the
 length of the scan connections at stitching.
 
-.. table:: Scan chains, run 18
+.. table:: Scan chains, run 23
 
    =====  ========  ================  =================  =====  ==========
    Chain  Clock     Scan in           Scan out           Flops  Wire (um)
@@ -289,11 +298,11 @@ length of the scan connections at stitching.
    0      ``clk``   ``scan_in[0]``    ``scan_out[0]``    1,182  4,914.9
    1      ``clk``   ``scan_in[1]``    ``scan_out[1]``    1,182  4,218.0
    2      ``clk``   ``scan_in[2]``    ``scan_out[2]``    1,182  4,198.3
-   3      ``clk``   ``scan_in[3]``    ``scan_out[3]``    1,182  5,038.4
-   4      ``clk``   ``scan_in[4]``    ``scan_out[4]``    1,181  5,597.0
-   5      ``clk``   ``scan_in[5]``    ``scan_out[5]``    1,182  5,121.1
-   6      ``clk``   ``scan_in[6]``    ``scan_out[6]``    1,182  3,815.3
-   7      ``clk``   ``scan_in[7]``    ``scan_out[7]``    1,182  4,497.8
+   3      ``clk``   ``scan_in[3]``    ``scan_out[3]``    1,182  5,038.2
+   4      ``clk``   ``scan_in[4]``    ``scan_out[4]``    1,181  5,593.4
+   5      ``clk``   ``scan_in[5]``    ``scan_out[5]``    1,182  5,120.1
+   6      ``clk``   ``scan_in[6]``    ``scan_out[6]``    1,182  3,814.5
+   7      ``clk``   ``scan_in[7]``    ``scan_out[7]``    1,182  4,495.6
    8      ``pclk``  ``scan_in[8]``    ``scan_out[8]``    137    413.6
    =====  ========  ================  =================  =====  ==========
 
@@ -301,7 +310,7 @@ All 9,592 flops of the block are on a chain. A full load of the longest chain
 takes 1,182 shift cycles, 11.82 us at 100 MHz. ``SDFHx1`` has only a QN
 output, so each chain inverts its data once for each flop. A chain of 1,182
 flops therefore passes its data through unchanged, while chains 4 and 8
-invert it. The scan shift check of run 18 shifted a pattern through all nine
+invert it. The scan shift check of run 23 shifted a pattern through all nine
 chains of the final netlist and passed.
 
 4.2 Shift mode
@@ -321,8 +330,7 @@ that OpenSTA disables a clock gate's unconditioned rising arc from CLK to
 GCLK when a constant 1 reaches the gate's SE, which would leave the
 registers behind the gates unclocked. A top that is timed flat in OpenSTA must
 therefore do as the block's SDC does, and hold the scan flops' SE pins at 1
-in place of ``scan_en``. The hand-off shift SDC of run 18 was written before
-this change and still holds the SE pins (section 6.3).
+in place of ``scan_en``.
 
 5 Supply
 ========
@@ -330,11 +338,11 @@ this change and still holds the SE pins (section 6.3).
 5.1 Grid
 --------
 
-The supply nets are VDD and VSS. The next table gives the grid of run 18.
+The supply nets are VDD and VSS. The next table gives the grid of run 23.
 Each rail has one strap of each mesh layer in every 7.2 um, so the M8 and M9
 straps of the two rails cover 44% of each layer.
 
-.. table:: Power grid, run 18
+.. table:: Power grid, run 23
 
    =====  ===================  ========  ==========  =============  ====================================
    Layer  Direction            Width     Pitch       Straps         Use
@@ -363,7 +371,7 @@ The chip must not run its straps over the block, since the block uses M8
 and M9 itself. Counted from the block's origin, the strap ends lie at the
 positions of the next table.
 
-.. table:: Strap ends on the die edge, run 18
+.. table:: Strap ends on the die edge, run 23
 
    =====  ============  ====  ==============  ==================  ==================
    Layer  Edges         Rail  Ends per edge   First centre        Last centre
@@ -384,27 +392,28 @@ VSS.
 The block holds its static IR drop to 3% of the supply on each rail, measured
 from the strap ends (Amblygonite-TED specification, section 11). The drop of
 the chip grid up to the strap ends adds to it and must be budgeted by the
-chip. The sign-off IR check of run 18 fed each rail at its 92 or 96 strap
+chip. The sign-off IR check of run 23 fed each rail at its 92 or 96 strap
 ends only, 0.8 um inside the die edge, at 0.7 V, with the power of the
 workload run at TT. The next table gives its result.
 
-.. table:: Static IR drop, run 18
+.. table:: Static IR drop, run 23
 
    ====  ========  =======  =====  ===================================
    Rail  Drop      Share    Limit  Worst instance (x, y in um)
    ====  ========  =======  =====  ===================================
-   VDD   14.3 mV   2.05%    3%     ``hold26366`` (36.747, 120.69)
-   VSS   8.8 mV    1.26%    3%     ``delaybuf_33_clk`` (78.84, 117.72)
+   VDD   13.7 mV   1.96%    3%     ``hold27814`` (36.747, 120.69)
+   VSS   8.7 mV    1.25%    3%     ``place23118`` (43.47, 122.58)
    ====  ========  =======  =====  ===================================
 
-The workload run (one spectrum every 16 cycles) gives 51.3 mW at TT, 0.7 mW
-of it leakage, so the block draws about 73 mA at full load. The four SRAMs
-take 23.7 mW of it, 5.9 mW each, more than the 4 mW for each SRAM of the
-specification's limit. At their supply pins the drop is 4.7 to 6.4 mV on VDD
-and 4.0 to 5.6 mV on VSS. The SRAM figures are estimates, because the SRAM
-has a typical-only model (Amblygonite-TED specification, section 5.6). The
-total is an estimate as well, since its activity comes from a simulation
-without cell delays, which leaves glitch power out.
+The workload run (one spectrum every 16 cycles) gives 51.7 mW at TT, 0.7 mW
+of it leakage, so the block draws about 74 mA at full load. The four SRAMs
+take 23.7 mW of it, 5.9 mW each, which is the SRAM model's own 1.9 mW and
+the 4 mW for each active SRAM that the specification's limit states. At
+their supply pins the drop is 4.7 to 6.4 mV on VDD and 4.0 to 5.6 mV on
+VSS. The SRAM figures are estimates, because the SRAM has a typical-only
+model (Amblygonite-TED specification, section 5.6). The total is an
+estimate as well, since its activity comes from a simulation without cell
+delays, which leaves glitch power out.
 
 6 Hand-off views
 ================
@@ -413,7 +422,9 @@ without cell delays, which leaves glitch power out.
 ---------
 
 ``make views`` builds the hand-off views from the final database into
-``build/ted/views/``. The next table lists them.
+``build/ted/views/``. ``make release-views`` copies the Liberty models, the
+LEF and the SDCs of a build into ``views/``, which holds those of run 23 for
+release 1.0. The next table lists the views.
 
 .. table:: Hand-off views
 
@@ -475,28 +486,30 @@ agree within 0.5 ps. Delays to outputs (clock-to-output and through the
 block) must agree within 4.0 ps, since the model writer leaves out the wire
 between the port's driver and the pin.
 
-The check of run 18 gave 3 failures, which the next table lists. All other
-items passed.
+The check of run 23 passed all of its 12,408 items. The next table gives
+them by group.
 
-.. table:: View check failures, run 18
+.. table:: View check, run 23
 
-   ================================================  ==========================================
-   Item                                              Result
-   ================================================  ==========================================
-   SDC of mode ``shift``                             ``scan_en`` not held at 1 at the port, as
-                                                     the SDC held the 9,592 SE pins
-   Clock-to-output of ``apb_prdata[7]``, rising      Model 1,017.1 ps, flat 1,021.1 ps, 4.01 ps
-   ``pclk``, mode ``func`` at SS                     early
-   Clock-to-output of ``apb_prdata[7]``, rising      As in mode ``func``
-   ``pclk``, mode ``shift`` at SS
-   ================================================  ==========================================
+   ==========================================  ======  ======  ==========================================
+   Group                                       Items   Failed  Largest difference
+   ==========================================  ======  ======  ==========================================
+   Files, SPEF, GDS and both SDCs              18      0
+   LEF against the database                    656     0
+   Models of mode ``func``, SS, TT and FF      5,822   0       Delays to outputs 3.46 ps early at SS
+   Models of mode ``shift``, SS, TT and FF     5,912   0       Delays to outputs 3.46 ps early at SS
+   ==========================================  ======  ======  ==========================================
 
-The SDC failure was that of the hand-off shift SDC before it stated the mode
-at the port, which ``make views`` does since run 18. The port's wire from
-its driver accounts for 1.31 ps of the 4.01 ps of ``apb_prdata[7]``.
-The linear reading of the model's output table at the 5 fF load is the
+Setup, hold and clock latency of the models agree with flat timing to
+within 0.01 ps. Every delay to an output of the slow models is early, by up to
+3.46 ps on ``apb_prdata[8]`` (rising ``pclk`` and from ``apb_pwrite``), and
+the clock-to-output of ``apb_prdata[7]`` for a rising ``pclk`` is 3.21 ps
+early (model 1,017.24 ps, flat 1,020.45 ps). The fast models are up to
+1.88 ps early. The model writer leaves out the port's wire from its driver,
+and the linear reading of the model's output table at the 5 fF load is the
 likely rest, which has not been confirmed. A top that times the block with
-these models therefore sees this output up to about 4 ps early at SS.
+these models therefore sees the APB read data up to about 3.5 ps early at
+SS.
 
 7 Status
 ========
@@ -505,56 +518,55 @@ these models therefore sees this output up to about 4 ps early at SS.
 --------------
 
 The block is signed off when the sign-off command gives SIGNOFF PASS on the
-routed design and the project's checks pass. Run 18 ended with sign-off FAIL
-on ``slack`` and ``clocks``, with 27 checks passed, so its figures and views
-are not for release. Run 22 carries fixes for the hold miss, the port skew
-and the hand-off shift SDC, and had not been routed when this note was
-written. The output model's miss on ``apb_prdata[7]`` has no fix yet.
-Release 1.0 waits for a run that signs off, and its hand-off views, power
-report and integration notes will come from that run and renew the figures
-of this note. Run 18 predates the flow changes that make a run repeat from
-its commit, so a new build of commit d777cb8 need not reproduce these
-figures.
+routed design and the project's checks pass. Run 23 ended with SIGNOFF FAIL,
+with 28 checks passed and one failed, ``clocks``, on the port register skew
+at SS (section 3.1). Setup and hold are met in both modes at SS, TT and FF,
+and the IR drop, power, routing, DRC and LVS checks passed. Of the project's
+checks, the clock target check failed on the balanced group spread (94.5 ps
+against 80 ps), and the scan shift, power and view checks passed with their
+fault cases. Release 1.0 is made from run 24, a clean build of the release
+commit, whose sign-off compares the views that it builds with the committed
+hand-off views of run 23. The results of run 24 are not part of this note.
 
 7.2 Misses and weaknesses at the boundary
 -----------------------------------------
 
-The next table gives the known misses and weaknesses of run 18 that matter
+The next table gives the known misses and weaknesses of run 23 that matter
 at the boundary.
 
-.. list-table:: Misses and weaknesses at the boundary, run 18
+.. list-table:: Misses and weaknesses at the boundary, run 23
    :header-rows: 1
    :widths: 26 34 40
 
    * - Item
-     - Run 18
+     - Run 23
      - At the boundary
-   * - Hold from ``scan_in[1]``
-     - -6.7 ps at FF, -2.9 ps at TT, into ``capture_data[358]_reg``
-     - The first flop of chain 1 can take the wrong bit in shift. Run 22
-       gives the core inputs 25 ps of hold margin in the flow.
-   * - Hold from ``sp_data``
-     - -3.7, -1.7 and -1.1 ps at FF on bits 30, 504 and 54, -0.8 ps at TT
-       on bit 30, +1.6 ps at SS
-     - The spectrum bus has no hold margin beyond its budget. The margin of
-       run 22 covers ``sp_*`` as well.
    * - Port register skew
-     - ``det_im[35]_reg`` 53.6 ps after the mean at SS, against 47.05 ps
-     - ``scan_out[1]`` launches late against the mean. Its port still meets
-       its budget (section 3.2).
+     - The 25 ``tp_*`` registers 47.8 to 49.9 ps before the mean at SS,
+       against 47.05 ps (``tp_phase[10]_reg`` the earliest), 35.7 ps at TT
+       and 27.9 ps at FF
+     - The ``tp_*`` outputs launch early against the mean. Their ports still
+       meet their budgets (section 3.2).
+   * - Hold at the ports
+     - Met at every corner. The least is +33.0 ps at SS, +17.8 ps at TT and
+       +10.2 ps at FF, from ``scan_in[8]`` into ``shadow_ki[2]_reg``.
+     - The first flop of chain 8 has the least hold margin of any port
    * - Balanced group spread
-     - 99.6 ps at SS against 80 ps, and the moved gate ``_92181_`` 21.9 ps
-       off its plan against 20 ps
+     - 94.5 ps at SS against 80 ps. Both moved gates are within their plan
+       (16.4 ps and 10.5 ps off it, against 20 ps), and the SRAM branches
+       lie within 15.1 ps of the mean.
      - None directly, since the port budgets count from the mean
    * - Output model of ``apb_prdata[7]``
-     - 4.01 ps early at SS against the 4.0 ps tolerance, both modes
-     - A top timed with the models sees this output about 4 ps early at SS
-   * - Hand-off shift SDC
-     - Holds the 9,592 SE pins, not ``scan_en``
-     - Fixed in ``make views`` since run 18. A top timed flat in OpenSTA
-       keeps the SE pins (section 4.2).
+     - 3.21 ps early at SS against the 4.0 ps tolerance, both modes, and
+       ``apb_prdata[8]`` 3.46 ps early
+     - A top timed with the models sees the APB read data up to about
+       3.5 ps early at SS
+   * - Shift mode in OpenSTA
+     - The hand-off shift SDC holds ``scan_en`` at 1 at the port
+     - A top timed flat in OpenSTA holds the scan flops' SE pins instead
+       (section 4.2)
    * - APB through path
-     - +38.6 ps of setup at SS from ``apb_paddr`` to ``apb_prdata``
+     - +41.5 ps of setup at SS from ``apb_paddr[8]`` to ``apb_prdata[5]``
      - The least setup slack of any port path
    * - SRAM model
      - Typical only, derated 10% for SS
