@@ -146,7 +146,7 @@ proc name_kind {name} {
     {^delaybuf_}                  delay
     {_ram_clock_[0-9]+$}          sram_clock
     {_skew_[0-9]+$}               skew
-    {_pad_[0-9]+$}                pad
+    {_(re)?pad_[0-9]+$}           pad
     {^hold[0-9]+$}                hold
     {^rebuffer[0-9]+$}            rebuffer
     {^split[0-9]*$}               rebuffer
@@ -539,7 +539,7 @@ set rows {
   4_2_cts.load        "Clock stage, dummy loads (clkload*)"
   4_2_cts.delay       "Clock stage, latency buffers (delaybuf_*)"
   4_2_cts.sram_clock  "Clock stage, SRAM clock buffers (*_ram_clock_N)"
-  4_2_cts.pad         "Clock stage, buffers ahead of early gates (*_pad_N)"
+  4_2_cts.pad         "Clock stage, buffers ahead of early gates (*_pad_N, *_repad_N)"
   4_2_cts.split       "Clock stage, leaf split copies (*_split)"
   4_2_cts.skew        "Clock stage, useful-skew buffers (*_skew_N)"
   4_2_cts.rebuffer    "Clock stage, setup repair, rebuffering"

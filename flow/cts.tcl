@@ -238,7 +238,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # mean. A gate of the core clock with no gate or SRAM below it, whose
 # registers lead the mean of all registers, takes one BUFx12 at its clock
 # input for each 24 ps of lead (a delay buffer's step), at most four.
-proc pad_early_gates {corner} {
+proc pad_early_gates {corner tag} {
   sta::worst_slack_cmd max
   set mean [mean_clock_arrival clk $corner]
   set padded 0
@@ -265,7 +265,7 @@ proc pad_early_gates {corner} {
       continue
     }
     for {set index 0} {$index < $count} {incr index} {
-      add_gate_buffer $gate "${name}_pad_$index"
+      add_gate_buffer $gate "${name}_${tag}_$index"
     }
     puts [format "early %-40s %4d registers %5.1f ps ahead, %d buffers" \
       $name [llength $registers] $lead $count]
@@ -274,7 +274,7 @@ proc pad_early_gates {corner} {
   return $padded
 }
 
-set gates_padded [pad_early_gates slow]
+set gates_padded [pad_early_gates slow pad]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -447,6 +447,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 incr delay_removed $delay_removed_late
+
+# The balance trims the chains above the padded gates, so those gates lead
+# again: in run 23 the gate of the loop filter, padded at 45.2 ps of lead,
+# led by 30.4 ps at the end of the stage, and its 25 timing-word registers
+# came 49.9 ps ahead of the mean once routed, against 47.05 ps of port
+# skew. The early gates are padded again on the trimmed tree.
+set gates_repadded [pad_early_gates slow repad]
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Port gates
@@ -750,6 +758,24 @@ foreach {net driver sinks} [leaf_nets] {
 }
 lassign [widest_leaf] widest widest_net
 
+# Port registers against the mean, the sign-off port skew on the estimate
+set mean [mean_clock_arrival clk slow]
+set port_lead 0.0
+set port_lag  0.0
+foreach register [lsort [dict keys [port_registers]]] {
+  set pin [get_pins -quiet $register/CLK]
+  if {$pin eq "" || ![string match *DF* [get_property [get_cells $register] ref_name]]} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  if {[dict keys [::clock_arrival::at_vertex $vertex rise]] ne "clk"} {
+    continue
+  }
+  set latency [pin_latency $register/CLK slow]
+  set port_lead [expr {max($port_lead, $mean - $latency)}]
+  set port_lag  [expr {max($port_lag, $latency - $mean)}]
+}
+
 set channel [open $build/cts.rpt w]
 puts $channel [format "%-38s %10d" "cells after placement" $cells_placed]
 puts $channel [format "%-38s %10d" "clock tree cells" [expr {$cells_tree - $cells_placed}]]
@@ -761,6 +787,7 @@ puts $channel [format "%-38s %10d" "delay buffers removed" $delay_removed]
 puts $channel [format "%-38s %10d" "of them after the leaf moves" $delay_removed_late]
 puts $channel [format "%-38s %10d" "port gate moves up" $port_gate_moves]
 puts $channel [format "%-38s %10d" "buffers ahead of early gates" $gates_padded]
+puts $channel [format "%-38s %10d" "of them after the balance" $gates_repadded]
 puts $channel [format "%-38s %10d" "SRAM clock buffers" $sram_buffers]
 puts $channel [format "%-38s %10d" "late SRAM branches, buffer dropped" $sram_late_drops]
 puts $channel [format "%-38s %10d" "long leaf nets split" $leaves_split]
@@ -775,6 +802,8 @@ puts $channel [format "%-38s %10.1f" "clk earliest register, slow (ps)" $earlies
 puts $channel [format "%-38s %10.1f" "clk mean arrival, slow (ps)" [mean_clock_arrival clk slow]]
 puts $channel [format "%-38s %10.1f" "clk latest register, slow (ps)" $latest]
 puts $channel [format "%-38s %10.1f" "clk mean arrival, fast (ps)" [mean_clock_arrival clk fast]]
+puts $channel [format "%-38s %10.1f" "port register lead, slow (ps)" $port_lead]
+puts $channel [format "%-38s %10.1f" "port register lag, slow (ps)" $port_lag]
 puts $channel [format "%-38s %10.1f" "pclk mean arrival, slow (ps)" [mean_clock_arrival pclk slow]]
 puts $channel [format "%-38s %10.1f" "WNS after tree (ps)" $wns_tree]
 puts $channel [format "%-38s %10.1f" "TNS after tree (ps)" $tns_tree]
