@@ -287,8 +287,11 @@ expect "SRAM clock buffers" [count $added 4_2_cts.sram_clock] \
   [report_value $build/cts.rpt "SRAM clock buffers"]
 expect "leaf split copies" [count $added 4_2_cts.split] \
   [report_value $build/cts.rpt "long leaf nets split"]
+# The clock stage pads early gates twice, before and after the branch
+# balance, and its report gives the second pass on a row of its own.
 expect "early gate buffers" [count $added 4_2_cts.pad] \
-  [report_value $build/cts.rpt "buffers ahead of early gates"]
+  [expr {[report_value $build/cts.rpt "buffers ahead of early gates"] +
+         [report_value $build/cts.rpt "of them after the balance"]}]
 expect "useful-skew buffers" [count $added 4_2_cts.skew] \
   [report_value $build/cts.rpt "useful-skew buffers"]
 expect "ECO cells" [lindex [stage_change 5_1_global_route 6_1_eco] 0] \
@@ -539,7 +542,7 @@ set rows {
   4_2_cts.load        "Clock stage, dummy loads (clkload*)"
   4_2_cts.delay       "Clock stage, latency buffers (delaybuf_*)"
   4_2_cts.sram_clock  "Clock stage, SRAM clock buffers (*_ram_clock_N)"
-  4_2_cts.pad         "Clock stage, buffers ahead of early gates (*_pad_N, *_repad_N)"
+  4_2_cts.pad         "Clock stage, early-gate pads (*_pad_N, *_repad_N)"
   4_2_cts.split       "Clock stage, leaf split copies (*_split)"
   4_2_cts.skew        "Clock stage, useful-skew buffers (*_skew_N)"
   4_2_cts.rebuffer    "Clock stage, setup repair, rebuffering"
