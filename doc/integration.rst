@@ -16,9 +16,9 @@ the ID register.
 
 The measured figures of this note come from run 23, a clean build of commit
 3db2e7e from an empty build folder, and from its routed layout, extracted
-parasitics, sign-off and hand-off views. Release 1.0 is made from run 24, a
-clean build of the release commit. That commit adds only the hand-off views
-of run 23 to commit 3db2e7e, so run 24 repeats the layout stages of run 23.
+parasitics, sign-off and hand-off views. Run 23 did not sign off (section
+7), and its views are not for release. Release 1.0 will be made from a run
+that signs off, and its figures will replace those of this note.
 
 The outline is 141.156 um wide and 197.64 um high, a rectangle with height
 1.4 times width (Amblygonite-TED specification, section 10.1), with its
@@ -423,8 +423,9 @@ delays, which leaves glitch power out.
 
 ``make views`` builds the hand-off views from the final database into
 ``build/ted/views/``. ``make release-views`` copies the Liberty models, the
-LEF and the SDCs of a build into ``views/``, which holds those of run 23 for
-release 1.0. The next table lists the views.
+LEF and the SDCs of a build into ``views/``, where the sign-off run's
+``rebuilt`` check compares them with those that it builds. The next table
+lists the views.
 
 .. table:: Hand-off views
 
@@ -524,9 +525,9 @@ at SS (section 3.1). Setup and hold are met in both modes at SS, TT and FF,
 and the IR drop, power, routing, DRC and LVS checks passed. Of the project's
 checks, the clock target check failed on the balanced group spread (94.5 ps
 against 80 ps), and the scan shift, power and view checks passed with their
-fault cases. Release 1.0 is made from run 24, a clean build of the release
-commit, whose sign-off compares the views that it builds with the committed
-hand-off views of run 23. The results of run 24 are not part of this note.
+fault cases. Release 1.0 waits for a run that signs off, and for a clean
+build of its release commit, whose sign-off compares the views that it
+builds with the committed ones.
 
 7.2 Misses and weaknesses at the boundary
 -----------------------------------------
