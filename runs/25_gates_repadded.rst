@@ -82,4 +82,36 @@ gate, whose registers came about 60 ps ahead of the mean and which neither
 pad pass took, and its late end the fetch gate that the second pass padded
 by a whole buffer step for 12.1 ps of lead (28 ps after the mean routed).
 
-VERDICT_SECTION
+5 Sign-off
+==========
+
+The sign-off command, run at commit 052ee08 on this build, ended
+``SIGNOFF PASS`` with 30 checks passed, ``rebuilt`` among them (the
+committed views are this run's), and ``frozen``, ``antenna``, ``levels``
+and ``record`` with nothing to judge. ``make signoff`` ended ``signoff: 12
+passed, 1 failed``, the failed step being the target check's balanced
+spread (89.6 ps against 80 ps); every fault case failed as it must.
+
+.. table:: Sign-off figures, run 25
+
+   ===============================  =====================================
+   Figure                           Value
+   ===============================  =====================================
+   Setup ``func`` SS, TT, FF        +7.6, +171.6, +239.6 ps
+   Hold ``func`` SS, TT, FF         +16.1, +15.3, +8.9 ps
+   Setup ``shift`` SS, TT, FF       +38.5, +240.0, +354.1 ps
+   Hold ``shift`` SS, TT, FF        +16.1, +15.3, +8.9 ps
+   Port skew, ``clk``, SS           33.8 ps against 47.05 ps
+   Clock slew at TT                 31.0 ps against 60 ps
+   Mean register arrival, SS        454.4 ps
+   Static IR drop, VDD and VSS      13.7 mV (1.96%), 8.7 mV (1.24%)
+   Power at TT, workload            51.6 mW (23.7 mW in the four SRAMs)
+   Placed cells, cell area          70,825, 10,444.5 um2
+   ===============================  =====================================
+
+6 Not checked
+=============
+
+Run 26, the clean build of commit 052ee08, had reached the clock stage
+when this record was written. Whether ``u_atan``'s gate escapes the pad
+passes because of a gate or an SRAM below it was not traced.
