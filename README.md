@@ -18,41 +18,36 @@ the placed cells of run 23 by unit.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not made. The last
-whole sign-off run is run 23 (commit 3db2e7e,
-[runs/23_timing_word_skew.rst](runs/23_timing_word_skew.rst)): a clean
-clone and an empty build folder. It ended `SIGNOFF FAIL` with 28 checks
-passed and one failed:
+Run 25 ([runs/25_gates_repadded.rst](runs/25_gates_repadded.rst)) gives
+`SIGNOFF PASS` with 30 checks passed, on the layout of commit 5301f44,
+whose clock stage pads the early gates again after the branch balance:
+setup +7.6 ps at SS, hold +8.9 ps at FF and +15.3 ps at TT in both modes,
+port skew 33.8 ps against 47.05 ps, clock slew 31.0 ps at TT, IR drop
+1.96% on VDD. Its checks and sign-off ran at commit 052ee08, after the
+cell breakdown had stopped `make signoff` on the second pad row, so it is
+not a single-commit run, and the block is **not yet signed off by a run of
+record**. Of the project's checks only the target check fails, on the
+balanced group spread (89.6 ps against 80 ps).
 
-- `clocks`: port skew of 49.9 ps at SS against 47.05 ps on 25 of 560 port
-  registers, those that launch `tp_phase` and `tp_valid` under the loop
-  filter's clock gate, which the clock stage's branch balance left early
-  after padding it. Clock slew met (40.0 ps at TT against 60 ps), and port
-  skew met at TT (35.7 ps) and FF (27.9 ps).
+Run 23 ([runs/23_timing_word_skew.rst](runs/23_timing_word_skew.rst),
+commit 3db2e7e) is the last whole single-commit run: `SIGNOFF FAIL` on
+`clocks` alone (port skew 49.9 ps on the 25 timing-word registers). Run 24
+([runs/24_views_rebuilt.rst](runs/24_views_rebuilt.rst)) rebuilt run 23's
+committed views byte for byte from a clean clone (`rebuilt` 9 of 9), and
+its final database equalled run 23's.
 
-`slack` passed in both modes at every corner: setup +11.1 ps at SS, hold
-+1.8 ps at FF, +16.2 ps at TT and +26.7 ps at SS. `electrical`, `ir`
-(1.96% on VDD), `drc` and `lvs` passed. Of the project's checks, scan
-shift, power, views, four-state and floorplan passed with their fault
-cases, and the target check failed the balanced spread (94.5 ps against
-80 ps). Run 23 repeated run 22's layout figure for figure on a new machine.
+Run 26 is the clean build of commit 052ee08, which holds run 25's views in
+`views/` under `[[rebuilt]]`. It is the release run of 1.0 and had reached
+the clock stage when this page was written; it has given no figure.
 
-The hand-off views of run 23 are committed in `views/` under `[[rebuilt]]`
-(commit 8d74c84), and the power report ([doc/power.rst](doc/power.rst))
-and the integration notes ([doc/integration.rst](doc/integration.rst)) give
-run 23's figures. Run 24 builds commit 8d74c84 as a release candidate, to
-show that the views are rebuilt equal; it carries run 23's port skew miss,
-so it cannot release. Commit 5301f44 pads the early clock gates again after
-the branch balance, and run 25 builds it.
-
-Open (each stands in `signoff/pending` or here with its figure):
-- `clocks`: port skew of the timing-word registers, run 23; run 25 carries
-  the fix.
-- The balanced group's spread at SS, 94.5 ps routed in runs 22 and 23
-  against the 80 ps budget. Small gates at the ends move again after their
-  own correction when the trees above them change.
-- Release 1.0: a release commit whose views come from a run that signs
-  off, and its own clean run with `signoff run signoff/ted.toml --release`.
+Open:
+- Release 1.0: run 26's verdict, then `signoff run signoff/ted.toml
+  --release`, release notes, and the power report and integration notes
+  renewed from it. The power report and the integration notes now give run
+  23's figures.
+- The balanced group's spread at SS, 89.6 ps in run 25 against the 80 ps
+  budget (`signoff/pending`): `u_atan`'s gate, which no pad pass takes,
+  sets the early end.
 
 ## Known weaknesses
 
