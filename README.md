@@ -172,7 +172,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 13 min 15 s at commit 3db2e7e
+A clean clone with an empty HOME ran it in 13 min 45 s at commit 00587f3
 (`ci: 8 passed, 0 failed`), while a layout run shared the machine.
 
 Other targets:
