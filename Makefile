@@ -201,6 +201,17 @@ release-views:
 	mkdir -p views
 	cp $(RELEASE_VIEWS) views/
 
+# Size and SHA-256 of every hand-off file of a build, for the release notes.
+# It has no prerequisites, so that it never rebuilds a view; a missing or
+# empty file stops it.
+.PHONY: release-manifest
+release-manifest:
+	for file in $(VIEW_FILES); do test -s $$file || { echo "release-manifest: $$file missing"; exit 1; }; done
+	cd $(VIEWS) && for file in $(notdir $(VIEW_FILES)); do \
+	  printf '%s %s %s\n' "$$file" "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -d' ' -f1)"; \
+	done > manifest.txt
+	cat $(VIEWS)/manifest.txt
+
 # ---------------------------------------------------------------------------
 # Placement picture
 # ---------------------------------------------------------------------------

@@ -783,9 +783,12 @@ registers below the chain's input, or of all the clock's registers for a chain a
 every gate.
 
 The branch balance only removes buffers, so registers that the tree
-builder clocks early stay early. Each gate of ``clk`` with no gate or SRAM
-below it, whose registers lead the register mean at SS, takes one BUFx12
-at its clock input for each 24 ps of lead, rounded, at most four. The branches are
+builder clocks early stay early. Each gate of ``clk`` with no SRAM below
+it, whose registers (with those of the gates below it) lead the register
+mean at SS, takes one BUFx12 at its clock input for each 24 ps of lead,
+rounded, at most four. The gates are taken from the root down, so that a
+gate below a padded one is judged with its new arrival. The gates are
+padded once before the branch balance and once after it. The branches are
 balanced again after the leaf buffers move, since a centred leaf buffer
 lengthens the wire above it.
 

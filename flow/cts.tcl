@@ -235,23 +235,35 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # The branch balance only takes buffers away, so the registers that the
 # tree builder clocks early stay early: in the first trial of run 12 the
 # balanced registers spread over 101 ps at SS, from 41 ps ahead of the
-# mean. A gate of the core clock with no gate or SRAM below it, whose
-# registers lead the mean of all registers, takes one BUFx12 at its clock
-# input for each 24 ps of lead (a delay buffer's step), at most four.
+# mean. A gate of the core clock with no SRAM below it, whose registers
+# (those of the gates below it too) lead the mean of all registers, takes
+# one BUFx12 at its clock input for each 24 ps of lead (a delay buffer's
+# step), at most four.
+#
+# The gates are taken from the root down, so that a gate below a padded
+# one is judged with its new arrival. Up to run 26 a gate with a gate
+# below it was never padded, so u_atan's registers, above a gate that
+# synthesis inferred, led the mean by 59 ps after routing.
 proc pad_early_gates {corner tag} {
   sta::worst_slack_cmd max
   set mean [mean_clock_arrival clk $corner]
-  set padded 0
+  set gates {}
   foreach gate [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
     }
-    set name [$gate getName]
-    set vertex [lindex [[get_pins $name/CLK] vertices] 0]
+    set vertex [lindex [[get_pins [$gate getName]/CLK] vertices] 0]
     if {[dict keys [::clock_arrival::at_vertex $vertex rise]] ne "clk"} {
       continue
     }
-    set registers [leaf_registers $gate]
+    lappend gates [list $gate [pin_latency [$gate getName]/CLK $corner]]
+  }
+
+  set padded 0
+  foreach entry [lsort -real -index 1 $gates] {
+    set gate [lindex $entry 0]
+    set name [$gate getName]
+    set registers [concat {*}[gate_registers $gate]]
     if {[llength $registers] == 0} {
       continue
     }
