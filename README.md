@@ -10,44 +10,57 @@ full scan and clock gating.
 
 ![Routed layout of the ted level](runs/layout.png)
 
-The picture is the routed layout of run 23 in [runs/runs.csv](runs/runs.csv),
-drawn from its GDS with M3 to M7 only: the SRAM columns lie along the north
-edge, the fetch fills the channel between them, and the lanes, the back end
-and the control logic lie below. [runs/place.png](runs/place.png) colours
-the placed cells of run 23 by unit.
+The picture is the routed layout of run 26 in [runs/runs.csv](runs/runs.csv),
+the release run of 1.0, drawn from its GDS with M3 to M7 only: the SRAM
+columns lie along the north edge, the fetch fills the channel between them,
+and the lanes, the back end and the control logic lie below.
+[runs/place.png](runs/place.png) colours the placed cells of run 26 by unit.
 
 ## Status
 
-Run 25 ([runs/25_gates_repadded.rst](runs/25_gates_repadded.rst)) gives
-`SIGNOFF PASS` with 30 checks passed, on the layout of commit 5301f44,
-whose clock stage pads the early gates again after the branch balance:
-setup +7.6 ps at SS, hold +8.9 ps at FF and +15.3 ps at TT in both modes,
-port skew 33.8 ps against 47.05 ps, clock slew 31.0 ps at TT, IR drop
-1.96% on VDD. Its checks and sign-off ran at commit 052ee08, after the
-cell breakdown had stopped `make signoff` on the second pad row, so it is
-not a single-commit run, and the block is **not yet signed off by a run of
-record**. Of the project's checks only the target check fails, on the
-balanced group spread (89.6 ps against 80 ps).
+Every figure of this page comes from run 26 at commit 052ee08, unless a
+row names another run.
 
-Run 23 ([runs/23_timing_word_skew.rst](runs/23_timing_word_skew.rst),
-commit 3db2e7e) is the last whole single-commit run: `SIGNOFF FAIL` on
-`clocks` alone (port skew 49.9 ps on the 25 timing-word registers). Run 24
-([runs/24_views_rebuilt.rst](runs/24_views_rebuilt.rst)) rebuilt run 23's
-committed views byte for byte from a clean clone (`rebuilt` 9 of 9), and
-its final database equalled run 23's.
+Run 26 ([runs/26_release.rst](runs/26_release.rst)) is `make signoff
+RECORD=--record` from a clean clone of commit 052ee08 with an empty build
+folder. It gives **`SIGNOFF PASS`** with 30 checks passed: setup +7.6 ps
+at SS, hold +8.9 ps at FF and +15.3 ps at TT in both modes, port skew
+33.8 ps against 47.05 ps, clock slew 31.0 ps at TT, IR drop 1.96% on VDD,
+and `rebuilt` 9 of 9 on the committed views. Its final database equals
+run 25's byte for byte. Of the project's checks only the target check
+fails, on the balanced group spread of the clock tree (89.6 ps against
+80 ps), which stays in `signoff/pending`.
 
-Run 26 is the clean build of commit 052ee08, which holds run 25's views in
-`views/` under `[[rebuilt]]`. It is the release run of 1.0 and had reached
-the clock stage when this page was written; it has given no figure.
+Release 1.0 is commit 052ee08 and run 26
+([doc/release_1.0.rst](doc/release_1.0.rst)). `signoff run signoff/ted.toml
+--release` on run 26 gives `SIGNOFF FAIL`: 30 checks pass, and `faults`
+fails because the target check's fault entry must pass on a clean copy
+first, and the target check fails there on the balanced spread. The
+release therefore carries the balanced spread as its one open item.
+
+Hand-off files, all built by `make views` into `build/ted/views/`:
+
+| File | Content | Committed |
+|---|---|---|
+| `ted.gds` | Layout, SRAMs as the platform's cells | no (size and SHA-256 in the release notes) |
+| `ted.lef` | Abstract: pins, M1 to M7 obstruction, M8 and M9 supply pins | `views/` |
+| `ted_{func,shift}_{slow,typical,fast}.lib` | Timing models, one corner a session, no driving cells | `views/` |
+| `ted_func.sdc`, `ted_shift.sdc` | Hand-off SDC of each mode | `views/` |
+| `ted.v`, `ted_pg.v` | Final netlist without and with supply pins | no |
+| `ted.spef` | Final extraction | no |
+
+The integration notes ([doc/integration.rst](doc/integration.rst)) and the
+power report ([doc/power.rst](doc/power.rst)) give run 26's figures.
 
 Open:
-- Release 1.0: run 26's verdict, then `signoff run signoff/ted.toml
-  --release`, release notes, and the power report and integration notes
-  renewed from it. The power report and the integration notes now give run
-  23's figures.
-- The balanced group's spread at SS, 89.6 ps in run 25 against the 80 ps
-  budget (`signoff/pending`): `u_atan`'s gate, which no pad pass takes,
-  sets the early end.
+- The balanced group's spread at SS, 89.6 ps against the 80 ps budget
+  (`signoff/pending`). `u_atan`'s gate drives a gate that synthesis
+  inferred, and the clock stage's pad pass passed over every gate with a
+  gate below it, so `u_atan`'s registers led the mean by 59 ps. Commit
+  5e86b89 pads such gates, from the root down. Run 27, its clean build,
+  is under way and has given no figure. Its views will differ from the
+  committed ones, so its `rebuilt` check cannot pass until they are
+  committed and built again.
 
 ## Known weaknesses
 
@@ -60,7 +73,7 @@ Open:
   accumulator's term in the root clock enable changes only power, since the
   fetch's spacing counter keeps the gate open longer.
 - The placed count is 42% over the first estimate of 50,000 at the
-  smallest legal `LANES` (71,233 in runs 22 and 23); specification 12.2 gives the
+  smallest legal `LANES` (70,825 in run 26); specification 12.2 gives the
   breakdown.
 - The power check cuts each bench run when its window closes, so the
   bench's end-of-run checks do not run there, and zero-delay activity leaves
@@ -91,18 +104,19 @@ Open:
 - The Liberty models' delays to outputs can lie up to about 4 ps under
   flat timing: `apb_prdata[7]`'s clock-to-output was 4.01 ps early at SS
   in run 18 (0.01 ps over the view check's tolerance), of which the port's
-  own wire takes 1.31 ps. The views of runs 22 and 23 met the tolerance on
-  every item (3.2 ps on `apb_prdata[7]`, 3.5 ps on `apb_prdata[8]` in run 23).
+  own wire takes 1.31 ps. The views of run 26 met the tolerance on every
+  item with 0.01 ps to spare (3.99 ps on `apb_prdata[7]`, 3.90 ps on
+  `apb_prdata[8]`).
 - The clock stage's estimate of a long clock wire is pessimistic: the
   branch to `u_mem_ax` came 41.9 ps after the register mean on the
   estimate and 2.7 ps after it once routed (run 18), so the SRAM branch
   rule of specification 8.6 acts on the estimate. The error differs from
   branch to branch: the loop filter's registers led the mean by 30.4 ps on
   the estimate and by 49.3 ps routed (run 23).
-- The balanced group of the clock tree spreads over 94.5 ps at SS
-  against the 80 ps budget (runs 22 and 23; 99.6 ps in run 18); small
-  gates under `u_accum`'s gate set the late side and small gates whose
-  chains were trimmed after their pad the early side.
+- The balanced group of the clock tree spreads over 89.6 ps at SS
+  against the 80 ps budget (run 26; 94.5 ps in runs 22 and 23). `u_atan`'s
+  gate, which no pad pass took, sets the early end, and a fetch gate
+  padded by a whole buffer step for 12.1 ps of lead the late end.
 - In OpenSTA a constant 1 at a clock gate's SE disables the gate's
   unconditioned rising arc, so the shift-mode SDC holds the scan flops'
   SE at 1 and leaves the gates' SE free. The hand-off shift SDC states the
@@ -119,30 +133,29 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | no negative slack at 941 ps | +11.1 ps | run 23, sign-off `slack` |
-| Hold at SS, TT and FF | no negative slack | +26.7, +16.2 and +1.8 ps | run 23, sign-off `slack` |
-| Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | run 23, sign-off `bench` (`test=workload`) |
-| Latency | 38 + 64/LANES = 54 cycles | 42 | run 23, sign-off `bench` (`test=workload`) |
+| Core clock, setup at SS | no negative slack at 941 ps | +7.6 ps | run 26, sign-off `slack` |
+| Hold at SS, TT and FF | no negative slack | +16.1, +15.3 and +8.9 ps | run 26, sign-off `slack` |
+| Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | run 26, sign-off `bench` (`test=workload`) |
+| Latency | 38 + 64/LANES = 54 cycles | 42 | run 26, sign-off `bench` (`test=workload`) |
 | LANES | 4, 5 or 6 | 4 (ID register) | bench `test=workload` |
-| Placed cells | about 50,000 | 71,233 (51,602 synthesized) | run 23, sign-off `placement` |
+| Placed cells | about 50,000 | 70,825 (51,602 synthesized) | run 26, sign-off `placement` |
 | Starting utilization | 54% | 54.2% | run 04 |
 | Outline | H = 1.4 W | 141.2 x 197.6 um | run 04 |
-| SLVT share | at most 35% of cells | 20.4% | run 23, target check |
-| Flops behind clock gates | at least 90% | 99.3% | run 23, target check |
-| Idle power / full load | at most 12% | 2.4% | run 23, power check |
-| Tracking power / full load | at most 20% | 6.5% | run 23, power check |
-| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 451.0 ps, 94.5 ps (missed), 15.1 ps | run 23, target check |
-| Clock slew at TT | 60 ps | 40.0 ps | run 23, sign-off `clocks` |
-| Port skew at SS | 47.05 ps | 49.9 ps (missed) | run 23, sign-off `clocks` |
-| Static IR drop | 3% per rail | 1.96% (13.7 mV) on VDD, 1.25% on VSS | run 23, sign-off `ir` |
+| SLVT share | at most 35% of cells | 20.9% | run 26, target check |
+| Flops behind clock gates | at least 90% | 99.3% | run 26, target check |
+| Idle power / full load | at most 12% | 2.4% | run 26, power check |
+| Tracking power / full load | at most 20% | 6.5% | run 26, power check |
+| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 454.4 ps, 89.6 ps (missed), 24.9 ps | run 26, target check |
+| Clock slew at TT | 60 ps | 31.0 ps | run 26, sign-off `clocks` |
+| Port skew at SS | 47.05 ps | 33.8 ps | run 26, sign-off `clocks` |
+| Static IR drop | 3% per rail | 1.96% (13.7 mV) on VDD, 1.24% on VSS | run 26, sign-off `ir` |
 
-The whole sign-off run on run 23 gave the next verdicts.
+The whole sign-off run on run 26 gave the next verdicts.
 
 | Verdict | Checks |
 |---|---|
-| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, electrical, sdc, constrained, exceptions, goals, faults |
-| FAIL | clocks (port skew of the 25 timing-word registers at SS) |
-| N/A | frozen, antenna (the kit has no antenna rules), rebuilt (no view committed at its commit), levels, record (`--record` run) |
+| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals, faults |
+| N/A | frozen, antenna (the kit has no antenna rules), levels, record (`--record` run) |
 
 ## Layout of the repository
 
@@ -185,6 +198,7 @@ Other targets:
 | `make check-views` | The Liberty models against flat timing at SS and FF in both modes, the LEF against the final database; with a `-fault` case that must fail |
 | `make signoff` | Builds the GDS and views, then runs the whole sign-off and the project's checks on the final layout |
 | `make release-views` | Copies the Liberty models, the LEF and the hand-off SDC of a build into `views/` |
+| `make release-manifest` | Size and SHA-256 of every hand-off file of a build (`build/ted/views/manifest.txt`) |
 | `make power-report RUN=N` | The power report of a build (`build/ted/power_report.rst`, committed as `doc/power.rst`) |
 | `make integration-figures` | Pins, strap ends, clock arrivals and port slack of a build for the integration notes |
 | `make early` | `signoff run --early` on the placed database |
@@ -195,10 +209,10 @@ Other targets:
 | `bash tests/back/run.sh`, `bash tests/ctrl/run.sh` | Unit benches |
 | `bash tests/four_state/run.sh` | Four-state power-up run in Icarus |
 
-Run 23 is `make signoff RECORD=--record` from a clean clone with an empty
-build folder. It ended `signoff: 11 passed, 2 failed`: the sign-off
-command's verdict (FAIL, see Status) and the target check's balanced
-spread. Every fault case failed as it must. `make release-views` copies
+Run 26 is `make signoff RECORD=--record` from a clean clone with an empty
+build folder. It ended `signoff: 12 passed, 1 failed`, the failed step
+being the target check's balanced spread. Every fault case failed as it
+must. `make release-views` copies
 the hand-off views of a build into `views/`, where the sign-off run's
 `rebuilt` check compares them with those that it builds.
 
