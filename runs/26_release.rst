@@ -42,6 +42,23 @@ therefore run 26's, and the next table repeats the main ones.
    Final cells, cell area                    70,825, 10,444.5 um2
    ========================================  ==================================
 
+The cell breakdown (``cell_breakdown.rpt``) gives the final count by
+origin, as the next table shows.
+
+.. table:: Cell breakdown, run 26
+
+   ==========================================  ========
+   Origin                                      Cells
+   ==========================================  ========
+   Synthesis, left in the final database       50,714
+   Placement and scan stitching                11,264
+   Clock stage, tree, pads and repair          2,847
+   Clock stage, hold repair                    5,418
+   Global route repair                         267
+   ECO hold repair                             315
+   Total                                       70,825
+   ==========================================  ========
+
 3 Project checks
 ================
 
