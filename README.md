@@ -185,7 +185,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 13 min 45 s at commit 00587f3
+A clean clone with an empty HOME ran it in 16 min 31 s at commit 68e31d0
 (`ci: 8 passed, 0 failed`), while a layout run shared the machine.
 
 Other targets:
