@@ -116,6 +116,61 @@ regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  v
 
 # The writer leaves the area without its semicolon
 regsub {(\n\s*area : [0-9.]+) *\n} $text "\\1;\n" text
+
+# The writer gives each output the capacitance of its port wire as a pin
+# capacitance, which a top does not add to the load of the net that the
+# pin drives, and reads its tables at the top's load alone. The models of
+# run 27 were then up to 4.15 ps early at SS. The wire capacitance is
+# folded into the tables, read at each load plus the wire, and the pin
+# capacitance is cleared so that no tool counts it twice.
+proc table_at_load {axis values load} {
+  set index 0
+  while {$index < [llength $axis] - 2 && $load > [lindex $axis [expr {$index + 1}]]} {
+    incr index
+  }
+  lassign [lrange $axis $index [expr {$index + 1}]] x0 x1
+  lassign [lrange $values $index [expr {$index + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
+}
+
+proc fold_wire {pin_text wire} {
+  set pattern {index_1\("([^"]+)"\);(\s*)values\("([^"]+)"\);}
+  set result ""
+  set start 0
+  while {[regexp -start $start -indices $pattern $pin_text match axis_range space_range values_range]} {
+    set axis [split [string map {" " ""} [string range $pin_text {*}$axis_range]] ,]
+    set values [split [string range $pin_text {*}$values_range] ,]
+    if {[llength $axis] != [llength $values] || [llength $axis] < 2} {
+      error "views.tcl: output table with [llength $axis] loads and [llength $values] values"
+    }
+    set folded [lmap load $axis {format %.5f [table_at_load $axis $values [expr {$load + $wire}]]}]
+    append result [string range $pin_text $start [expr {[lindex $values_range 0] - 1}]]
+    append result [join $folded ,]
+    set start [expr {[lindex $values_range 1] + 1}]
+  }
+  append result [string range $pin_text $start end]
+  if {[string first index_2 $pin_text] >= 0} {
+    error "views.tcl: output table with a second index"
+  }
+  return $result
+}
+
+set pins [regexp -all -inline -indices {\n    pin\(} $text]
+lappend pins [list [string length $text] [string length $text]]
+set rebuilt [string range $text 0 [expr {[lindex $pins 0 0] - 1}]]
+set folded_pins 0
+for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+  set pin_text [string range $text [lindex $pins $index 0] [expr {[lindex $pins [expr {$index + 1}] 0] - 1}]]
+  if {[regexp {^\n    pin\("[^"]+"\) \{\n\s*direction : output;\n(\s*)capacitance : ([0-9.]+);} $pin_text \
+         -> indent wire] && $wire > 0} {
+    set pin_text [fold_wire $pin_text $wire]
+    regsub {capacitance : [0-9.]+;} $pin_text {capacitance : 0.0000;} pin_text
+    incr folded_pins
+  }
+  append rebuilt $pin_text
+}
+set text $rebuilt
+puts "views: port wire folded into the tables of $folded_pins outputs"
 set channel [open $liberty w]
 puts -nonewline $channel $text
 close $channel
