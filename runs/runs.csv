@@ -18,3 +18,4 @@ run,commit,stage,lanes,synth_cells,placed_cells,utilization_pct,wns_ps,tns_ps,ho
 24_views_rebuilt,8d74c84,final,4,51602,71233,61.7,11.1,0.0,1.8,0,0,10470.6,20.4,run 23 with its views committed; final.odb and every committed view equal to run 23 byte for byte; sign-off FAIL on clocks only as run 23 and rebuilt passed 9 of 9; drc is the router marker count
 25_gates_repadded,5301f44,final,4,51602,70825,61.6,7.6,0.0,8.9,0,0,10444.5,,early gates padded again after the branch balance; layout stages at 5301f44 and checks resumed at 052ee08 (breakdown fix and this run views) in the same build; sign-off PASS with 30 checks; target check fails the balanced spread 89.6 ps; wns and hold from sign-off at SS and FF; drc is the router marker count
 26_release,052ee08,final,4,51602,70825,61.6,7.6,0.0,8.9,0,0,10444.5,20.9,release 1.0: make signoff from a clean clone of 052ee08 (resumed at global route in a second session at the same commit); every stage database equal to run 25; sign-off PASS with 30 checks and rebuilt 9 of 9; target check fails the balanced spread 89.6 ps; --release FAIL on faults (the target fault entry fails on the clean copy); wns and hold from sign-off at SS and FF; drc is the router marker count
+27_nested_gates,5e86b89,final,4,51602,70719,,4.7,0.0,8.7,0,0,10433.7,20.2,pad pass takes gates with gates below them from the root down; balanced spread 63.4 ps at SS (target met); sign-off FAIL on rebuilt only (views of run 26 committed); view check fails apb_prdata[7] model 4.15 ps early (fixed at 6a3c894 by folding the port wire capacitance); wns and hold from sign-off at SS and FF; drc is the router marker count

@@ -18,8 +18,8 @@ and the lanes, the back end and the control logic lie below.
 
 ## Status
 
-Every figure of this page comes from run 26 at commit 052ee08, unless a
-row names another run.
+Every figure of this page comes from run 26 at commit 052ee08 (release
+1.0), unless a sentence or row names another run.
 
 Run 26 ([runs/26_release.rst](runs/26_release.rst)) is `make signoff
 RECORD=--record` from a clean clone of commit 052ee08 with an empty build
@@ -29,7 +29,8 @@ at SS, hold +8.9 ps at FF and +15.3 ps at TT in both modes, port skew
 and `rebuilt` 9 of 9 on the committed views. Its final database equals
 run 25's byte for byte. Of the project's checks only the target check
 fails, on the balanced group spread of the clock tree (89.6 ps against
-80 ps), which stays in `signoff/pending`.
+80 ps). The `signoff/pending` of that commit lists it. Since run 27 met
+it, `signoff/pending` is empty.
 
 Release 1.0 is commit 052ee08 and run 26
 ([doc/release_1.0.rst](doc/release_1.0.rst)). `signoff run signoff/ted.toml
@@ -52,15 +53,24 @@ Hand-off files, all built by `make views` into `build/ted/views/`:
 The integration notes ([doc/integration.rst](doc/integration.rst)) and the
 power report ([doc/power.rst](doc/power.rst)) give run 26's figures.
 
+Run 27 ([runs/27_nested_gates.rst](runs/27_nested_gates.rst), a clean
+build of commit 5e86b89) closes the balanced spread: 63.4 ps at SS against
+80 ps, with every target of the target check met. `u_atan`'s gate drives a
+gate that synthesis inferred, and the clock stage's pad pass had passed
+over every gate with a gate below it. It now pads such gates too, from the
+root down. Run 27's sign-off gave `SIGNOFF FAIL` on `rebuilt` alone,
+since the views committed at its commit were run 26's, with setup +4.7 ps
+at SS, hold +8.7 ps at FF and port skew 36.1 ps. Its view check failed on
+one model arc (`apb_prdata[7]`, 4.15 ps early against 4.0 ps). Commit
+6a3c894 fixes the models at the cause (see Known weaknesses) and commits
+views rebuilt from run 27's database, which pass the view check.
+
 Open:
-- The balanced group's spread at SS, 89.6 ps against the 80 ps budget
-  (`signoff/pending`). `u_atan`'s gate drives a gate that synthesis
-  inferred, and the clock stage's pad pass passed over every gate with a
-  gate below it, so `u_atan`'s registers led the mean by 59 ps. Commit
-  5e86b89 pads such gates, from the root down. Run 27, its clean build,
-  is under way and has given no figure. Its views will differ from the
-  committed ones, so its `rebuilt` check cannot pass until they are
-  committed and built again.
+- Run 28, the clean build of commit 6a3c894, is the candidate for a
+  release that meets the release bars. It had reached the first stages
+  when this page was written and has given no figure.
+- Release 1.0 carries the balanced spread miss (89.6 ps) and models up
+  to 4 ps early at SS, both closed at later commits as above.
 
 ## Known weaknesses
 
@@ -104,19 +114,24 @@ Open:
 - The Liberty models' delays to outputs can lie up to about 4 ps under
   flat timing: `apb_prdata[7]`'s clock-to-output was 4.01 ps early at SS
   in run 18 (0.01 ps over the view check's tolerance), of which the port's
-  own wire takes 1.31 ps. The views of run 26 met the tolerance on every
-  item with 0.01 ps to spare (3.99 ps on `apb_prdata[7]`, 3.90 ps on
-  `apb_prdata[8]`).
+  own wire takes 1.31 ps. The views of run 26 (release 1.0) met the
+  tolerance on every item with 0.01 ps to spare (3.99 ps on
+  `apb_prdata[7]`), and run 27's missed it (4.15 ps). The model writer
+  gives each output its port wire's capacitance as a pin capacitance,
+  which a top leaves out of the load. Since commit 6a3c894 the view
+  stage folds it into the tables, and the views rebuilt so from run 27's
+  database were at most 0.87 ps early.
 - The clock stage's estimate of a long clock wire is pessimistic: the
   branch to `u_mem_ax` came 41.9 ps after the register mean on the
   estimate and 2.7 ps after it once routed (run 18), so the SRAM branch
   rule of specification 8.6 acts on the estimate. The error differs from
   branch to branch: the loop filter's registers led the mean by 30.4 ps on
   the estimate and by 49.3 ps routed (run 23).
-- The balanced group of the clock tree spreads over 89.6 ps at SS
-  against the 80 ps budget (run 26; 94.5 ps in runs 22 and 23). `u_atan`'s
-  gate, which no pad pass took, sets the early end, and a fetch gate
-  padded by a whole buffer step for 12.1 ps of lead the late end.
+- The balanced group of the clock tree spread over 89.6 ps at SS
+  against the 80 ps budget in release 1.0 (run 26), and over 63.4 ps in
+  run 27. The early-gate pad adds whole buffer steps (about 24 ps), so a
+  gate padded for a small lead can set the late end, as a fetch gate
+  padded for 12.1 ps of lead did in run 26.
 - In OpenSTA a constant 1 at a clock gate's SE disables the gate's
   unconditioned rising arc, so the shift-mode SDC holds the scan flops'
   SE at 1 and leaves the gates' SE free. The hand-off shift SDC states the
@@ -145,7 +160,7 @@ figure and the run that gave it.
 | Flops behind clock gates | at least 90% | 99.3% | run 26, target check |
 | Idle power / full load | at most 12% | 2.4% | run 26, power check |
 | Tracking power / full load | at most 20% | 6.5% | run 26, power check |
-| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 454.4 ps, 89.6 ps (missed), 24.9 ps | run 26, target check |
+| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 454.4 ps, 89.6 ps (missed), 24.9 ps; 63.4 ps spread in run 27 | run 26, target check |
 | Clock slew at TT | 60 ps | 31.0 ps | run 26, sign-off `clocks` |
 | Port skew at SS | 47.05 ps | 33.8 ps | run 26, sign-off `clocks` |
 | Static IR drop | 3% per rail | 1.96% (13.7 mV) on VDD, 1.24% on VSS | run 26, sign-off `ir` |
