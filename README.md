@@ -200,7 +200,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 16 min 31 s at commit 68e31d0
+A clean clone with an empty HOME ran it in 14 min 5 s at commit 456b32f
 (`ci: 8 passed, 0 failed`), while a layout run shared the machine.
 
 Other targets:
