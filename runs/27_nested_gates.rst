@@ -122,5 +122,6 @@ Commit 5a56837 committed this run's views, and commit 6a3c894 the view
 fold with the views rebuilt by hand as in section 4. Run 28 builds commit
 6a3c894 from a clean clone. Its layout stages are those of run 27, so it
 should give run 27's database, pass ``rebuilt`` with the committed views
-and pass the view and target checks. It had reached the first stages when
+and pass the view and target checks. Its placement, scan and clock stage
+databases equal this run's byte for byte. It was in global routing when
 this record was written.

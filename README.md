@@ -67,8 +67,9 @@ views rebuilt from run 27's database, which pass the view check.
 
 Open:
 - Run 28, the clean build of commit 6a3c894, is the candidate for a
-  release that meets the release bars. It had reached the first stages
-  when this page was written and has given no figure.
+  release that meets the release bars. Its databases up to the clock
+  stage equal run 27's byte for byte. It was in global routing when this
+  page was written and has given no sign-off figure.
 - Release 1.0 carries the balanced spread miss (89.6 ps) and models up
   to 4 ps early at SS, both closed at later commits as above.
 
