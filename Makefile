@@ -213,13 +213,28 @@ release-manifest:
 	cat $(VIEWS)/manifest.txt
 
 # ---------------------------------------------------------------------------
-# Placement picture
+# Pictures
 # ---------------------------------------------------------------------------
 
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl flow/picture.py
 	rm -f $@
 	$(OPENROAD) -log $(BUILD_DIR)/picture.log flow/picture.tcl
 	klayout -zz -r flow/picture.py
+
+# Layout picture of a routed build for the README, with the M8 and M9
+# straps and the pins by group. It has no prerequisites, so that no stage
+# is rebuilt; a missing final database stops it.
+LAYOUT_LIST := $(BUILD_DIR)/layout_units.txt
+LAYOUT_PNG  := $(BUILD_DIR)/layout_units.png
+
+.PHONY: release-picture
+release-picture:
+	test -s $(BUILD_DIR)/final.odb || { echo "release-picture: $(BUILD_DIR)/final.odb missing"; exit 1; }
+	rm -f $(LAYOUT_PNG)
+	PICTURE_DB=$(BUILD_DIR)/final.odb PICTURE_LIST=$(LAYOUT_LIST) PICTURE_STRAPS_PINS=1 \
+	  $(OPENROAD) -log $(BUILD_DIR)/layout_picture.log flow/picture.tcl
+	PICTURE_LIST=$(LAYOUT_LIST) PICTURE_PNG=$(LAYOUT_PNG) PICTURE_HEIGHT=800 klayout -zz -r flow/picture.py
+	test -s $(LAYOUT_PNG)
 
 # ---------------------------------------------------------------------------
 # Checks

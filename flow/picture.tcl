@@ -1,9 +1,13 @@
 # ---------------------------------------------------------------------------
-# picture.tcl  Placed cells listed by unit for the picture
+# picture.tcl  Cells by unit, straps and pins for the picture
 # ---------------------------------------------------------------------------
 
 set build $::env(BUILD_DIR)
-read_db $build/3_place.odb
+if {[info exists ::env(PICTURE_DB)]} {
+  read_db $::env(PICTURE_DB)
+} else {
+  read_db $build/3_place.odb
+}
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -48,7 +52,7 @@ set unit [dict create]
 set pending {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP"} {
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
@@ -111,25 +115,76 @@ spread backward
 # Boxes
 # ---------------------------------------------------------------------------
 
-set channel [open $build/place_units.txt w]
-set die [$block getDieArea]
-puts $channel [format "die %.3f %.3f %.3f %.3f" \
-  [expr {double([$die xMin]) / $micron}] [expr {double([$die yMin]) / $micron}] \
-  [expr {double([$die xMax]) / $micron}] [expr {double([$die yMax]) / $micron}]]
+proc microns {box} {
+  global micron
+  format "%.3f %.3f %.3f %.3f" \
+    [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
+    [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]
+}
+
+if {[info exists ::env(PICTURE_LIST)]} {
+  set channel [open $::env(PICTURE_LIST) w]
+} else {
+  set channel [open $build/place_units.txt w]
+}
+puts $channel "die [microns [$block getDieArea]]"
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
-  } elseif {[[$inst getMaster] isBlock]} {
+  } elseif {[$master isBlock]} {
     set label sram
   } elseif {[dict exists $unit $inst]} {
     set label [dict get $unit $inst]
   } else {
     set label other
   }
-  set box [$inst getBBox]
-  puts $channel [format "%s %.3f %.3f %.3f %.3f" $label \
-    [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
-    [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
+  puts $channel "$label [microns [$inst getBBox]]"
+}
+
+# ---------------------------------------------------------------------------
+# Straps and pins
+# ---------------------------------------------------------------------------
+
+# Only the layout picture lists them, so that the placement picture stays
+# as it was.
+if {[info exists ::env(PICTURE_STRAPS_PINS)]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M8 M9}} {
+          puts $channel "strap $layer [$net getName] [microns $box]"
+        }
+      }
+    }
+  }
+
+  # The supply pins are the straps themselves
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [string map {\\ {}} [$bterm getName]]
+    set group other
+    foreach {pattern label} {sp_* sp  tp_* tp  apb_* apb  scan_* scan  clk clk  pclk pclk} {
+      if {[string match $pattern $name]} {
+        set group $label
+        break
+      }
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $channel "port $group $name [microns $box]"
+      }
+    }
+  }
 }
 close $channel
 puts "picture: [llength $pending] cells without a unit"

@@ -217,6 +217,7 @@ Other targets:
 | `make release-manifest` | Size and SHA-256 of every hand-off file of a build (`build/ted/views/manifest.txt`) |
 | `make power-report RUN=N` | The power report of a build (`build/ted/power_report.rst`, committed as `doc/power.rst`) |
 | `make integration-figures` | Pins, strap ends, clock arrivals and port slack of a build for the integration notes |
+| `make release-picture` | Layout picture of a build's final database: cells by unit, SRAMs, M8 and M9 straps, pins by group (`build/ted/layout_units.png`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-scan-shift`, `check-targets`, `check-power` | Scan shift simulation, gating, SLVT and clock tree targets, idle and tracking power ratios; each with a `-fault` case that must fail |
