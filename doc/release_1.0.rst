@@ -40,6 +40,14 @@ specification, section 8.5), so release 1.0 does not meet the release
 bars. Every sign-off limit is met, and the block is signed off by the
 ``SIGNOFF PASS`` of run 26.
 
+The target check's entry could not have planted its fault either. Its
+case (``tests/cases/targets_fault.tcl``) reads the build folder and the
+skew group report from the target check's own session, and the entry's
+build sourced it from ``tests/cases/plant_fault.tcl``, where neither is
+set, so the build stops with ``can't read "::skew_groups_file"``. The
+clean copy's failure hid this in run 26. Release 1.0.1 fixes the entry
+(Amblygonite-TED release notes 1.0.1).
+
 3 Figures
 =========
 
@@ -114,7 +122,8 @@ The next table gives what release 1.0 leaves open.
                                     gate with a gate below it, so its 65 registers lead the
                                     mean by 59 ps. Commit 5e86b89 changes the pad pass.
    Release bars                     ``--release`` fails on the target check's fault entry
-                                    until the balanced spread is met
+                                    until the balanced spread is met, and the entry's build
+                                    fails until commit 6820042
    ===============================  ==========================================================
 
 The integration notes (Amblygonite-TED integration notes, section 7) list
