@@ -1064,9 +1064,13 @@ further lane adds about 4,700 synthesized cells with the buffers that come
 with them. The design is neither padded nor cut to meet the first plan.
 
 The next table lists buffers that a change at their cause would remove, as
-area recovery for a later release. No change is made in this release, and none
-has been tried. Each estimate is the count that run 11 gives the cause, so it
-is an upper bound.
+area recovery for a later release. Each estimate is the count that run 11
+gives the cause, so it is an upper bound. Release 1.0.1 takes none of these
+changes. Trials of the placement and clock stages (run 30) took the first,
+a hold margin on the capture registers' inputs sized from the routed layout
+in place of the second, a hold margin at the SRAM clock pins sized from the
+routed layout in place of the third, and the fourth. The table after it
+gives their counts at the clock stage.
 
 .. table:: Area recovery for a later release
 
@@ -1099,6 +1103,29 @@ without dummy loads may cost skew, which has not been measured. Register
 duplication in the RTL would recover little. Apart from ``scan_en``, which
 needs its tree in any chain order, no net takes more than 14 buffers in any
 step of run 11.
+
+The next table gives the clock stage of run 27 (the layout of release
+1.0.1) against the trials of run 30, on estimated parasitics.
+
+.. table:: Area recovery trials at the clock stage, run 30
+
+   =======================================  ========  =========  =========
+   Change                                   Cells     Hold       WNS at SS
+                                                      buffers
+   =======================================  ========  =========  =========
+   None (run 27)                            70,133    5,348      +9.6 ps
+   Placer's repair virtual                  64,890    4,629      +10.4 ps
+   Hold margins sized from run 27           68,771    4,086      +9.6 ps
+   Both                                     63,672    3,411      +10.4 ps
+   Tree without dummy loads                 69,860    5,894      +0.5 ps
+   =======================================  ========  =========  =========
+
+The tree without dummy loads saves 882 tree cells but needs 546 more hold
+buffers and lets the port registers lag the mean by 35.2 ps, so it was
+dropped. An earlier clock at the capture registers would move hold from
+their 516 inputs to the 1,024 write-data inputs of the SRAMs that they
+drive, so it was not tried. Scan chains reordered after the clock stage
+were not tried.
 
 12.3 Threshold voltages
 -----------------------

@@ -106,8 +106,11 @@ proc violating_drivers {check} {
 # Global placement
 # ---------------------------------------------------------------------------
 
+# The placer's timing-driven repair stays virtual, so that the repair
+# after placement buffers only what the placed design needs. Kept, it left
+# 10,127 buffers in run 11, 6,625 of them on nets of two to four loads.
 set names_synthesis [cell_names]
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
 set names_placed [cell_names]
 
 # ---------------------------------------------------------------------------

@@ -16,4 +16,4 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_64x256.lib
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
