@@ -196,5 +196,9 @@ with run 27's (``global_route.rpt``, flow's mode).
 The setup repair left two endpoints in ``u_det``'s multiply
 (``u_det.bc_low[26]_reg`` at -8.5 ps and ``u_det.ad_low[26]_reg`` at
 -0.2 ps), after the hold repair's 134 buffers had taken 2 ps from the
-first. The ECO repairs hold only, so a routed layout of this flow keeps
-such a miss unless the routed parasitics recover it.
+first. The worst of them runs 27 cells from ``u_det.c[1]_reg`` through
+three buffers of the repair after placement into the multiply, and the
+capture register's clock arrives 75.3 ps ahead of the launch register's
+(442.7 ps against 518.0 ps at SS on global-route parasitics), so the miss
+comes from the tree more than from the logic. The ECO repairs hold only, so a routed layout of this
+flow keeps such a miss unless the routed parasitics recover it.

@@ -8,36 +8,46 @@ sends a 24-bit timing-phase word to the interpolator once per spectrum. It is
 an ASAP7 hard macro at 1.0625 GHz (941 ps) with four `fakeram7_64x256` SRAMs,
 full scan and clock gating.
 
-![Routed layout of the ted level](runs/layout.png)
+![Layout of the ted level, run 29](runs/layout.png)
 
-The picture is the routed layout of run 26 in [runs/runs.csv](runs/runs.csv),
-the release run of 1.0, drawn from its GDS with M3 to M7 only: the SRAM
-columns lie along the north edge, the fetch fills the channel between them,
-and the lanes, the back end and the control logic lie below.
-[runs/place.png](runs/place.png) colours the placed cells of run 26 by unit.
+The picture is the final database of run 29 in [runs/runs.csv](runs/runs.csv),
+the release run of 1.0.1, drawn by `make release-picture` (`flow/picture.tcl`
+and `flow/picture.py`). It shows the die outline, the four SRAMs along the
+north edge, the placed cells coloured by unit, the M8 and M9 straps as thin
+lines and the signal pins on their edges by group. The fetch fills the
+channel between the SRAM columns, and the lanes, the back end and the
+control logic lie below. Clock tree cells are drawn as "other".
+[runs/place.png](runs/place.png) colours the placed cells by unit on the
+placement database, which runs 26 to 29 share byte for byte.
 
 ## Status
 
-Every figure of this page comes from run 26 at commit 052ee08 (release
-1.0), unless a sentence or row names another run.
+Every figure of this page comes from run 29 at commit 6820042 (release
+1.0.1), unless a sentence or row names another run.
 
-Run 26 ([runs/26_release.rst](runs/26_release.rst)) is `make signoff
-RECORD=--record` from a clean clone of commit 052ee08 with an empty build
-folder. It gives **`SIGNOFF PASS`** with 30 checks passed: setup +7.6 ps
-at SS, hold +8.9 ps at FF and +15.3 ps at TT in both modes, port skew
-33.8 ps against 47.05 ps, clock slew 31.0 ps at TT, IR drop 1.96% on VDD,
-and `rebuilt` 9 of 9 on the committed views. Its final database equals
-run 25's byte for byte. Of the project's checks only the target check
-fails, on the balanced group spread of the clock tree (89.6 ps against
-80 ps). The `signoff/pending` of that commit lists it. Since run 27 met
-it, `signoff/pending` is empty.
+Release 1.0.1 is commit 6820042 and run 29
+([runs/29_release_1_0_1.rst](runs/29_release_1_0_1.rst), notes in
+[doc/release_1.0.1.rst](doc/release_1.0.1.rst)). Run 29 is `make signoff
+RECORD=--record` from a clean clone of that commit with an empty build
+folder. It gives **`SIGNOFF PASS`** with 30 checks passed, and `make
+signoff` ends `signoff: 13 passed, 0 failed`: setup +4.7 ps at SS, hold
++8.7 ps at FF and +16.2 ps at TT in both modes, port skew 36.1 ps against
+47.05 ps, balanced spread of the clock tree 63.4 ps against 80 ps, clock
+slew 28.4 ps at TT, IR drop 2.00% on VDD, and `rebuilt` 9 of 9 on the
+committed views. `signoff run signoff/ted.toml --release` on the same
+build gives **`SIGNOFF PASS`** with 31 checks passed, every fault entry
+among them, so release 1.0.1 meets the release bars. Every stage database
+of run 29 equals run 27's byte for byte. `signoff/pending` is empty.
 
 Release 1.0 is commit 052ee08 and run 26
-([doc/release_1.0.rst](doc/release_1.0.rst)). `signoff run signoff/ted.toml
---release` on run 26 gives `SIGNOFF FAIL`: 30 checks pass, and `faults`
-fails because the target check's fault entry must pass on a clean copy
-first, and the target check fails there on the balanced spread. The
-release therefore carries the balanced spread as its one open item.
+([doc/release_1.0.rst](doc/release_1.0.rst)). Its sign-off gave `SIGNOFF
+PASS` with 30 checks, and `signoff run signoff/ted.toml --release` gave
+`SIGNOFF FAIL` on `faults`. The target check's fault entry must pass on a
+clean copy first, and the target check failed there on the balanced spread
+(89.6 ps against 80 ps). The entry could not have planted its fault
+either, because its case read two variables that only the target check's
+own session sets. Commit 5e86b89 closed the spread (run 27) and commit
+6820042 the fault entry.
 
 Hand-off files, all built by `make views` into `build/ted/views/`:
 
@@ -51,27 +61,21 @@ Hand-off files, all built by `make views` into `build/ted/views/`:
 | `ted.spef` | Final extraction | no |
 
 The integration notes ([doc/integration.rst](doc/integration.rst)) and the
-power report ([doc/power.rst](doc/power.rst)) give run 26's figures.
-
-Run 27 ([runs/27_nested_gates.rst](runs/27_nested_gates.rst), a clean
-build of commit 5e86b89) closes the balanced spread: 63.4 ps at SS against
-80 ps, with every target of the target check met. `u_atan`'s gate drives a
-gate that synthesis inferred, and the clock stage's pad pass had passed
-over every gate with a gate below it. It now pads such gates too, from the
-root down. Run 27's sign-off gave `SIGNOFF FAIL` on `rebuilt` alone,
-since the views committed at its commit were run 26's, with setup +4.7 ps
-at SS, hold +8.7 ps at FF and port skew 36.1 ps. Its view check failed on
-one model arc (`apb_prdata[7]`, 4.15 ps early against 4.0 ps). Commit
-6a3c894 fixes the models at the cause (see Known weaknesses) and commits
-views rebuilt from run 27's database, which pass the view check.
+power report ([doc/power.rst](doc/power.rst)) give run 29's figures.
 
 Open:
-- Run 28, the clean build of commit 6a3c894, is the candidate for a
-  release that meets the release bars. Its databases up to the clock
-  stage equal run 27's byte for byte. It was in global routing when this
-  page was written and has given no sign-off figure.
-- Release 1.0 carries the balanced spread miss (89.6 ps) and models up
-  to 4 ps early at SS, both closed at later commits as above.
+- Area recovery toward the planned size, as release 1.1. Trials of the
+  placement and clock stages ([runs/30_area_trials.rst](runs/30_area_trials.rst))
+  cut the clock stage's count from 70,133 to 63,672 cells: global
+  placement keeps its repair virtual, and the flow's hold margins at the
+  SRAM clock pins and on the core inputs are sized from run 27's routed
+  layout. The flow at the head of `main` carries these changes, so it no
+  longer builds release 1.0.1's layout, which a checkout of commit 6820042
+  does. The whole-flow trial of these changes (trial ABC) was in its ECO
+  stage when this page was written: global routing left -8.5 ps on two
+  `u_det` endpoints, whose capture clock arrives 75 ps ahead of the launch
+  clock. The target of at most 60,000 placed cells for release 1.1 is not
+  reached yet.
 
 ## Known weaknesses
 
@@ -83,9 +87,9 @@ Open:
   commit that meets an APB reset is dropped or taken whole). The
   accumulator's term in the root clock enable changes only power, since the
   fetch's spacing counter keeps the gate open longer.
-- The placed count is 42% over the first estimate of 50,000 at the
-  smallest legal `LANES` (70,825 in run 26); specification 12.2 gives the
-  breakdown.
+- The placed count is 41% over the first estimate of 50,000 at the
+  smallest legal `LANES` (70,719 in run 29); specification 12.2 gives the
+  breakdown, and the area trials of run 30 the causes.
 - The power check cuts each bench run when its window closes, so the
   bench's end-of-run checks do not run there, and zero-delay activity leaves
   glitches out. The scan shift simulation checks chain lengths, not the
@@ -112,27 +116,24 @@ Open:
   `gate_registers` in `flow/clock_procs.tcl`. They are left as they are
   while the runs of that code are open, since a merge changes the flow's
   inputs.
-- The Liberty models' delays to outputs can lie up to about 4 ps under
-  flat timing: `apb_prdata[7]`'s clock-to-output was 4.01 ps early at SS
-  in run 18 (0.01 ps over the view check's tolerance), of which the port's
-  own wire takes 1.31 ps. The views of run 26 (release 1.0) met the
-  tolerance on every item with 0.01 ps to spare (3.99 ps on
-  `apb_prdata[7]`), and run 27's missed it (4.15 ps). The model writer
-  gives each output its port wire's capacitance as a pin capacitance,
-  which a top leaves out of the load. Since commit 6a3c894 the view
-  stage folds it into the tables, and the views rebuilt so from run 27's
-  database were at most 0.87 ps early.
+- The Liberty models' delays to outputs lie up to 0.87 ps under flat
+  timing in run 29 (`apb_prdata[7]` at SS). The model writer gives each
+  output its port wire's capacitance as a pin capacitance, which a top
+  leaves out of the load, so the views of release 1.0 were up to 3.99 ps
+  early, and run 27's missed the view check's 4.0 ps tolerance (4.15 ps).
+  Since commit 6a3c894 the view stage folds that capacitance into the
+  tables.
 - The clock stage's estimate of a long clock wire is pessimistic: the
   branch to `u_mem_ax` came 41.9 ps after the register mean on the
   estimate and 2.7 ps after it once routed (run 18), so the SRAM branch
   rule of specification 8.6 acts on the estimate. The error differs from
   branch to branch: the loop filter's registers led the mean by 30.4 ps on
   the estimate and by 49.3 ps routed (run 23).
-- The balanced group of the clock tree spread over 89.6 ps at SS
-  against the 80 ps budget in release 1.0 (run 26), and over 63.4 ps in
-  run 27. The early-gate pad adds whole buffer steps (about 24 ps), so a
-  gate padded for a small lead can set the late end, as a fetch gate
-  padded for 12.1 ps of lead did in run 26.
+- The balanced group of the clock tree spreads over 63.4 ps at SS in run
+  29 against the 80 ps budget (89.6 ps in release 1.0). The early-gate pad
+  adds whole buffer steps (about 24 ps), so a gate padded for a small lead
+  can set the late end, as a fetch gate padded for 12.1 ps of lead did in
+  run 26.
 - In OpenSTA a constant 1 at a clock gate's SE disables the gate's
   unconditioned rising arc, so the shift-mode SDC holds the scan flops'
   SE at 1 and leaves the gates' SE free. The hand-off shift SDC states the
@@ -149,24 +150,24 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | no negative slack at 941 ps | +7.6 ps | run 26, sign-off `slack` |
-| Hold at SS, TT and FF | no negative slack | +16.1, +15.3 and +8.9 ps | run 26, sign-off `slack` |
-| Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | run 26, sign-off `bench` (`test=workload`) |
-| Latency | 38 + 64/LANES = 54 cycles | 42 | run 26, sign-off `bench` (`test=workload`) |
+| Core clock, setup at SS | no negative slack at 941 ps | +4.7 ps | run 29, sign-off `slack` |
+| Hold at SS, TT and FF | no negative slack | +22.6, +16.2 and +8.7 ps | run 29, sign-off `slack` |
+| Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | run 29, sign-off `bench` (`test=workload`) |
+| Latency | 38 + 64/LANES = 54 cycles | 42 | run 29, sign-off `bench` (`test=workload`) |
 | LANES | 4, 5 or 6 | 4 (ID register) | bench `test=workload` |
-| Placed cells | about 50,000 | 70,825 (51,602 synthesized) | run 26, sign-off `placement` |
+| Placed cells | about 50,000 | 70,719 (51,602 synthesized) | run 29, sign-off `placement` |
 | Starting utilization | 54% | 54.2% | run 04 |
 | Outline | H = 1.4 W | 141.2 x 197.6 um | run 04 |
-| SLVT share | at most 35% of cells | 20.9% | run 26, target check |
-| Flops behind clock gates | at least 90% | 99.3% | run 26, target check |
-| Idle power / full load | at most 12% | 2.4% | run 26, power check |
-| Tracking power / full load | at most 20% | 6.5% | run 26, power check |
-| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 454.4 ps, 89.6 ps (missed), 24.9 ps; 63.4 ps spread in run 27 | run 26, target check |
-| Clock slew at TT | 60 ps | 31.0 ps | run 26, sign-off `clocks` |
-| Port skew at SS | 47.05 ps | 33.8 ps | run 26, sign-off `clocks` |
-| Static IR drop | 3% per rail | 1.96% (13.7 mV) on VDD, 1.24% on VSS | run 26, sign-off `ir` |
+| SLVT share | at most 35% of cells | 20.2% | run 29, target check |
+| Flops behind clock gates | at least 90% | 99.3% | run 29, target check |
+| Idle power / full load | at most 12% | 2.4% | run 29, power check |
+| Tracking power / full load | at most 20% | 6.5% | run 29, power check |
+| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 454.7 ps, 63.4 ps, 26.2 ps | run 29, target check |
+| Clock slew at TT | 60 ps | 28.4 ps | run 29, sign-off `clocks` |
+| Port skew at SS | 47.05 ps | 36.1 ps | run 29, sign-off `clocks` |
+| Static IR drop | 3% per rail | 2.00% (14.0 mV) on VDD, 1.23% on VSS | run 29, sign-off `ir` |
 
-The whole sign-off run on run 26 gave the next verdicts.
+The whole sign-off run on run 29 gave the next verdicts.
 
 | Verdict | Checks |
 |---|---|
@@ -201,8 +202,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 14 min 5 s at commit 456b32f
-(`ci: 8 passed, 0 failed`), while a layout run shared the machine.
+A clean clone with an empty HOME ran it in 22 min 45 s at commit 460f677
+(`ci: 8 passed, 0 failed`), while a sign-off run and a layout run shared
+the machine. Placement takes longer there since that commit, because the
+repair after placement does the buffering that the placer kept before.
 
 Other targets:
 
@@ -226,10 +229,9 @@ Other targets:
 | `bash tests/back/run.sh`, `bash tests/ctrl/run.sh` | Unit benches |
 | `bash tests/four_state/run.sh` | Four-state power-up run in Icarus |
 
-Run 26 is `make signoff RECORD=--record` from a clean clone with an empty
-build folder. It ended `signoff: 12 passed, 1 failed`, the failed step
-being the target check's balanced spread. Every fault case failed as it
-must. `make release-views` copies
+Run 29 is `make signoff RECORD=--record` from a clean clone with an empty
+build folder. It ended `signoff: 13 passed, 0 failed`, and every fault
+case failed as it must. `make release-views` copies
 the hand-off views of a build into `views/`, where the sign-off run's
 `rebuilt` check compares them with those that it builds.
 
