@@ -202,3 +202,27 @@ capture register's clock arrives 75.3 ps ahead of the launch register's
 (442.7 ps against 518.0 ps at SS on global-route parasitics), so the miss
 comes from the tree more than from the logic. The ECO repairs hold only, so a routed layout of this
 flow keeps such a miss unless the routed parasitics recover it.
+
+Detailed routing ended with no violation. The next table compares the ECO
+and the final database with run 27's (``eco.rpt``, ``final.rpt``, flow's
+mode, extracted parasitics).
+
+.. table:: ECO and final database, flow's mode
+
+   ==============================  ===========  ===========
+   Figure                          Run 27       Trial ABC
+   ==============================  ===========  ===========
+   WNS at SS before the ECO        +6.4 ps      +5.5 ps
+   Hold at FF before the ECO       -2.4 ps      -9.4 ps
+   ECO hold buffers, LVT swaps     351, 11      410, 5
+   Final WNS, TNS at SS            +4.7, 0      +10.4, 0
+   Final hold at SS, FF            22.6, 6.8    21.4, 6.9
+   Cells                           70,719       64,549
+   Cell area                       10,433.7     10,193.2
+                                   um2          um2
+   ==============================  ===========  ===========
+
+On extracted parasitics the two ``u_det`` endpoints met setup, so the
+routed layout recovered what global routing had left. The final count of
+64,549 cells is 6,170 under run 27's and 4,549 over the 60,000 that
+release 1.1 aims at.

@@ -71,11 +71,11 @@ Open:
   SRAM clock pins and on the core inputs are sized from run 27's routed
   layout. The flow at the head of `main` carries these changes, so it no
   longer builds release 1.0.1's layout, which a checkout of commit 6820042
-  does. The whole-flow trial of these changes (trial ABC) was in its ECO
-  stage when this page was written: global routing left -8.5 ps on two
-  `u_det` endpoints, whose capture clock arrives 75 ps ahead of the launch
-  clock. The target of at most 60,000 placed cells for release 1.1 is not
-  reached yet.
+  does. The whole-flow trial of these changes (trial ABC) routed with no
+  violation and ended at 64,549 cells and 10,193.2 um2, with WNS +10.4 ps
+  at SS and hold +6.9 ps at FF in the flow's mode. Its sign-off was
+  running when this page was written. The target of at most 60,000 placed
+  cells for release 1.1 is not reached.
 
 ## Known weaknesses
 
