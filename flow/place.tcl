@@ -131,7 +131,7 @@ repair_design
 # Each new buffer is traced back through the other new buffers to the
 # driver it was inserted for, and counted in the first class that the
 # driver's net broke: fanout, then capacitance, then slew.
-set repair_class [dict create fanout 0 capacitance 0 slew 0 other 0]
+set repair_class_of [dict create]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -168,7 +168,7 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  dict incr repair_class $class
+  dict set repair_class_of [$inst getName] $class
 }
 set names_repaired [cell_names]
 
@@ -261,9 +261,21 @@ puts $channel [format "%-28s %10d" "port buffers" [lindex [name_changes $names_p
 puts $channel [format "%-28s %10d" "nets over max fanout" [dict size $over_fanout]]
 puts $channel [format "%-28s %10d" "nets over max capacitance" [dict size $over_capacitance]]
 puts $channel [format "%-28s %10d" "nets over max slew" [dict size $over_slew]]
+# The setup repair can remove repair buffers, so the classes count those
+# that remain and the removed ones get a row of their own.
+set repair_class [dict create fanout 0 capacitance 0 slew 0 other 0]
+set repair_removed 0
+dict for {name class} $repair_class_of {
+  if {[dict exists $names_timing $name]} {
+    dict incr repair_class $class
+  } else {
+    incr repair_removed
+  }
+}
 foreach class {fanout capacitance slew other} {
   puts $channel [format "%-28s %10d" "repair buffers, $class" [dict get $repair_class $class]]
 }
+puts $channel [format "%-28s %10d" "repair buffers removed" $repair_removed]
 lassign [name_changes $names_repaired $names_timing] added removed
 puts $channel [format "%-28s %10d" "timing repair added" $added]
 puts $channel [format "%-28s %10d" "timing repair removed" $removed]
