@@ -226,3 +226,65 @@ On extracted parasitics the two ``u_det`` endpoints met setup, so the
 routed layout recovered what global routing had left. The final count of
 64,549 cells is 6,170 under run 27's and 4,549 over the 60,000 that
 release 1.1 aims at.
+
+The next table gives trial ABC's cells by origin against run 27's, from
+``make breakdown`` on each final database. Trial ABC's breakdown ran on
+the placement report of a second placement of the same inputs with the
+report of commit 7720e7b, whose database was equal byte for byte, since
+the first report counted 25 repair buffers that the setup repair had
+removed.
+
+.. table:: Cells by origin, final database
+
+   ==============================================  ==========  ===========
+   Origin                                          Run 27      Trial ABC
+   ==============================================  ==========  ===========
+   Synthesized cells kept                          50,714      51,577
+   Global placement buffers                        10,127      0
+   Port buffers                                    572         609
+   Repair after placement                          137         3,859
+   Setup repair after placement                    212         652
+   Scan stitching                                  218         290
+   Clock tree (tree, dummy loads, latency, SRAM,   2,309       2,354
+   pads, split copies)
+   Clock stage setup repair                        489         916
+   Clock stage hold repair                         5,348       3,411
+   Global route repair (slew, setup, hold)         242         471
+   ECO hold repair                                 351         410
+   **Total**                                       **70,719**  **64,549**
+   ==============================================  ==========  ===========
+
+The sign-off command on trial ABC's build (its own output folder) passed
+every check but ``rebuilt`` and ``record``, which compare with the views
+and figures committed from run 29 and so must differ. ``make signoff``
+had stopped at the cell breakdown, so the project's other checks did not
+run, except the target check, run by hand, which passed all ten targets.
+The next table compares the sign-off figures with run 29's.
+
+.. table:: Sign-off figures, run 29 and trial ABC
+
+   ==================================  ==============  ==============
+   Figure                              Run 29          Trial ABC
+   ==================================  ==============  ==============
+   Setup SS, func and shift            +4.7, +37.6 ps  +10.4, +18.4 ps
+   Hold SS, TT, FF                     +22.6, +16.2,   +21.4, +16.0,
+                                       +8.7 ps         +8.2 ps
+   Hold at FF, ``sp_*`` inputs         37.0 ps         16.0 ps
+   Hold at FF, SRAM inputs             24.6 ps         14.6 ps
+   Port skew, clk                      36.1 ps         25.5 ps
+   Mean insertion, balanced spread SS  454.7, 63.4 ps  435.4, 53.4 ps
+   Clock slew at TT                    28.4 ps         31.0 ps
+   IR drop, VDD                        2.00%           1.91%
+   Power at TT, workload               51.6 mW         50.9 mW
+   SLVT cells                          20.2%           23.8%
+   Placed cells, cell area             70,719,         64,549,
+                                       10,433.7 um2    10,193.2 um2
+   ==================================  ==============  ==============
+
+Trial ABC meets setup and hold at every corner in both modes with less
+hold margin left on the inputs that BC targeted, and it misses the 60,000
+cells of release 1.1 by 4,549. The largest groups left are the synthesized
+cells (51,577), the repair after placement (3,859, on 1,231 nets over the
+slew or capacitance limit) and the clock stage's hold buffers (3,411), of
+which 1,977 are on ``sp_*``, where sign-off still finds 16.0 ps of hold at
+FF.

@@ -73,9 +73,12 @@ Open:
   longer builds release 1.0.1's layout, which a checkout of commit 6820042
   does. The whole-flow trial of these changes (trial ABC) routed with no
   violation and ended at 64,549 cells and 10,193.2 um2, with WNS +10.4 ps
-  at SS and hold +6.9 ps at FF in the flow's mode. Its sign-off was
-  running when this page was written. The target of at most 60,000 placed
-  cells for release 1.1 is not reached.
+  at SS and hold +6.9 ps at FF in the flow's mode. Its sign-off passed
+  every check but `rebuilt` and `record`, which compare with what run 29
+  committed (setup +10.4 ps at SS, hold +8.2 ps at FF, port skew 25.5 ps,
+  50.9 mW), and its target check passed all ten targets (balanced spread
+  53.4 ps). The target of at most 60,000 placed cells for release 1.1 is
+  not reached, and release 1.1 has not been made.
 
 ## Known weaknesses
 
