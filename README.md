@@ -205,10 +205,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 22 min 45 s at commit 460f677
-(`ci: 8 passed, 0 failed`), while a sign-off run and a layout run shared
-the machine. Placement takes longer there since that commit, because the
-repair after placement does the buffering that the placer kept before.
+A clean clone with an empty HOME ran it in 16 min 46 s at commit 0793d53
+(`ci: 8 passed, 0 failed`). Placement takes longer there since commit
+460f677, because the repair after placement does the buffering that the
+placer kept before.
 
 Other targets:
 
