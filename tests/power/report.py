@@ -84,7 +84,7 @@ def read_window_rules(path):
     return rules
 
 
-def read_power_check(power_dir, database):
+def read_power_check(power_dir, database, stamp_name=None):
     report_dir = os.path.join(power_dir, "report")
     summary = read_text(os.path.join(report_dir, "ratios.txt"))
     if "POWER PASS" not in summary.splitlines() and "POWER FAIL" not in summary.splitlines():
@@ -93,7 +93,7 @@ def read_power_check(power_dir, database):
     # The power check stamps its parasitics with the database they came from
     stamp = read_text(os.path.join(power_dir, "parasitics.inputs"))
     digest = sha256(database)
-    if f"{digest}  {database}" not in stamp.splitlines():
+    if f"{digest}  {stamp_name or database}" not in stamp.splitlines():
         raise Failure(f"{power_dir}/parasitics.inputs was not made from the present {database}")
 
     loads = {}
@@ -134,11 +134,11 @@ def read_power_check(power_dir, database):
 # Target check
 # ------------------------------------------------------------------------------
 
-def read_targets(path, database):
+def read_targets(path, database, stamp_name=None):
     text = read_text(path)
     if os.path.getmtime(path) < os.path.getmtime(database):
         raise Failure(f"{path} is older than {database}")
-    if f"check_targets: database {database}" not in text.splitlines():
+    if f"check_targets: database {stamp_name or database}" not in text.splitlines():
         raise Failure(f"{path} was not made from {database}")
     count = one(GATED, text, path, "gated flop totals")
     target = one(GATED_TARGET, text, path, "the gating target")
@@ -243,7 +243,7 @@ def generator_commit():
     return f"commit {commit}" + (" with local changes" if changed else "")
 
 
-def write_report(args, window, loads, verdicts, parasitics, targets, gating):
+def write_report(args, window, loads, verdicts, parasitics, targets, gating, before):
     source = f"run {args.run}" if args.run else f"the build in {os.path.dirname(args.database)}"
     tag = f", run {args.run}" if args.run else ""
     digest = sha256(args.database)[:12]
@@ -343,6 +343,28 @@ def write_report(args, window, loads, verdicts, parasitics, targets, gating):
                      f"{100.0 * row['clock'] / cells['total']:.1f}%", milliwatts(row["macro"])])
     lines += table(f"Standard-cell power at TT (mW){tag}",
                    ["Load", "Internal", "Switching", "Leakage", "Total", "Clock tree", "SRAM (left out)"], rows)
+
+    if before:
+        lines += heading("3.3 Before and after", "-")
+        lines += paragraph(
+            f"The next table compares each load's standard-cell power at TT and the three ratios with those of "
+            f"run {args.before_run}, read from that run's power check and target check in the same way.")
+        rows = []
+        for load in LOADS:
+            then = before["loads"][load]["cells"]["total"]
+            now = loads[load]["cells"]["total"]
+            rows.append([f"{NAMES[load]} load (mW)", milliwatts(then), milliwatts(now),
+                         f"{100.0 * (now - then) / then:+.1f}%"])
+        for load in ratios.LIMITS:
+            then = 100.0 * before["verdicts"][load]["ratio"]
+            now = 100.0 * verdicts[load]["ratio"]
+            rows.append([f"{NAMES[load]} / full load", f"{then:.1f}%", f"{now:.1f}%", f"{now - then:+.1f} points"])
+        then = before["targets"]["share"]
+        rows.append(["Flops behind clock gates", f"{then:.1f}%", f"{targets['share']:.1f}%",
+                     f"{targets['share'] - then:+.1f} points"])
+        lines += table(f"Power before and after, runs {args.before_run} and {args.run or 'this build'}",
+                       ["Figure", f"Run {args.before_run}", f"Run {args.run}" if args.run else "This build",
+                        "Change"], rows)
 
     # --------------------------------------------------------------------------
     # Gate enables
@@ -448,6 +470,9 @@ def main():
     parser.add_argument("--spef", default="build/ted/final.spef")
     parser.add_argument("--run", default="", help="run number that the build belongs to")
     parser.add_argument("--output", default="build/ted/power_report.rst")
+    parser.add_argument("--before", default="",
+                        help="build folder of an earlier run (holding power/ and ted/) to compare with")
+    parser.add_argument("--before-run", default="", help="run number that the earlier build belongs to")
     args = parser.parse_args()
 
     try:
@@ -458,7 +483,21 @@ def main():
         targets = read_targets(args.targets, args.database)
         gating = read_gating(args.gating, args.database, args.spef)
         window = read_window_rules(os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_window.sv"))
-        write_report(args, window, loads, verdicts, parasitics, targets, gating)
+        before = None
+        if args.before:
+            if not args.before_run:
+                raise Failure("--before needs --before-run")
+            # The earlier build's stamps name its files relative to its own
+            # project folder, as build/ted/final.odb.
+            before_database = os.path.join(args.before, "ted", "final.odb")
+            if not os.path.isfile(before_database):
+                raise Failure(f"{before_database} missing")
+            before_loads, before_verdicts, _ = read_power_check(os.path.join(args.before, "power"),
+                                                                before_database, "build/ted/final.odb")
+            before_targets = read_targets(os.path.join(args.before, "ted", "targets.rpt"), before_database,
+                                          "build/ted/final.odb")
+            before = dict(loads=before_loads, verdicts=before_verdicts, targets=before_targets)
+        write_report(args, window, loads, verdicts, parasitics, targets, gating, before)
     except Failure as failure:
         if os.path.exists(args.output):
             os.remove(args.output)
