@@ -14,10 +14,14 @@ runs on a core clock of 941 ps (``clk``) and an APB clock of 10 ns
 (``pclk``). ``LANES`` is 4 in the hardened block, and software reads it from
 the ID register.
 
-The measured figures of this note come from run 29, a clean build of commit
-6820042 from an empty build folder, and from its routed layout, extracted
-parasitics, sign-off and hand-off views. Run 29 is the release 1.0.1 run.
-Its final database equals that of run 27 (commit 5e86b89) byte for byte.
+The measured figures of this note come from run 31, a clean build of commit
+54c3c69 from an empty build folder, and from its routed layout, extracted
+parasitics, sign-off and hand-off views. Run 31 is the release 1.1 run. It
+placed 64,549 cells, against 70,719 in release 1.0.1 (run 29), so its
+placement and clock trees differ from those of release 1.0.1. Its final
+database equals that of trial ABC of run 30 byte for byte. The abstract is
+that of release 1.0.1 byte for byte, so the pins, keep-outs and strap ends
+are unchanged.
 
 The outline is 141.156 um wide and 197.64 um high, a rectangle with height
 1.4 times width (Amblygonite-TED specification, section 10.1), with its
@@ -34,7 +38,7 @@ the abstract, grouped by bus and edge. Positions are pin centres along the
 edge, measured from the south-west corner, so they are y on the west and
 east edges and x on the south edge.
 
-.. table:: Signal pins, run 29
+.. table:: Signal pins, run 31
 
    ================================================  ====  =====  =====  ====  =========  =========
    Ports                                             Dir.  Edge   Layer  Pins  From (um)  To (um)
@@ -98,13 +102,13 @@ The block takes two clocks at its ports, asynchronous to each other, and has
 a clock tree behind each. The next table gives their periods in each mode and
 the input capacitance of the clock pin in the Liberty models.
 
-.. table:: Clocks at the boundary, run 29
+.. table:: Clocks at the boundary, run 31
 
    ========  ===================  =========  =======================  ====================
    Clock     ``func``             ``shift``  Pin capacitance, SS, FF  Source
    ========  ===================  =========  =======================  ====================
-   ``clk``   941 ps (1.0625 GHz)  10 ns      16.3 fF, 16.8 fF         Core clock of the DSP
-   ``pclk``  10 ns                10 ns      10.9 fF, 11.3 fF         APB clock of the host
+   ``clk``   941 ps (1.0625 GHz)  10 ns      14.3 fF, 14.7 fF         Core clock of the DSP
+   ``pclk``  10 ns                10 ns      8.8 fF, 9.2 fF           APB clock of the host
    ========  ===================  =========  =======================  ====================
 
 No clock is divided or generated inside, and no clock leaves the block. The
@@ -122,34 +126,35 @@ parasitics. Each arrival is midway between the early and the late arrival.
 SS is 0.63 V and 100 C, and FF is 0.77 V and 0 C. The mean is the figure
 that the port budgets count from (section 3).
 
-.. table:: Register clock arrival, run 29
+.. table:: Register clock arrival, run 31
 
    ========  ======  =========  ==========  =========  ==========  =========
    Clock     Corner  Registers  Earliest    Mean       Latest      Spread
    ========  ======  =========  ==========  =========  ==========  =========
-   ``clk``   SS      9,455      418.0 ps    454.1 ps   481.5 ps    63.4 ps
-   ``clk``   FF      9,455      242.9 ps    266.2 ps   284.9 ps    42.0 ps
-   ``pclk``  SS      137        147.2 ps    156.6 ps   160.2 ps    13.0 ps
-   ``pclk``  FF      137        85.7 ps     91.3 ps    93.7 ps     8.0 ps
+   ``clk``   SS      9,455      393.7 ps    434.4 ps   459.9 ps    66.2 ps
+   ``clk``   FF      9,455      229.7 ps    254.8 ps   273.8 ps    44.2 ps
+   ``pclk``  SS      137        142.4 ps    150.5 ps   153.4 ps    11.0 ps
+   ``pclk``  FF      137        83.4 ps     88.3 ps    90.3 ps     6.9 ps
    ========  ======  =========  ==========  =========  ==========  =========
 
-Sign-off gives the same means at SS and FF, and 333.7 ps (``clk``) and
-115.0 ps (``pclk``) at TT (0.70 V, 25 C). The clock stage moved one gate for
+Sign-off gives the same means at SS and FF, and 319.6 ps (``clk``) and
+110.7 ps (``pclk``) at TT (0.70 V, 25 C). The clock stage moved one gate for
 useful skew, the fetch lane gate ``u_fetch.u_lane_gate.u_icg``, which is
-planned 13.6 ps ahead of the balanced mean (Amblygonite-TED specification,
-sections 8.5 and 8.6). Its 266 registers arrive 7.7 ps off their planned
-offset, within the 20 ps allowed, and inside the range of the balanced
-group. The spread of ``clk`` is therefore that of the balanced group,
-63.4 ps at SS, which meets the 80 ps budget. Release 1.0 (run 26) spread
-over 89.6 ps, before the clock stage padded the gates that have gates below
-them, taking the gates from the root down. The four SRAM clock pins arrive
-between 26.2 ps and 10.7 ps before the ``clk`` mean at SS, and between
-11.2 ps before and 11.9 ps after it at FF.
+planned 25.1 ps ahead of the balanced mean (Amblygonite-TED specification,
+sections 8.5 and 8.6). Its 266 registers arrive 35.1 ps ahead of it, 10.0 ps
+off their planned offset and within the 20 ps allowed. The earliest of them
+arrive 12.8 ps before the earliest register of the balanced group, so the
+spread of ``clk`` (66.2 ps at SS) is wider than that of either group. The
+balanced group spreads over 53.4 ps at SS and the useful-skew group over
+17.8 ps, and each meets the 80 ps budget. The balanced group spread over
+63.4 ps in release 1.0.1 (run 29) and over 89.6 ps in release 1.0 (run 26).
+The four SRAM clock pins arrive between 23.2 ps before and 9.9 ps after the
+``clk`` mean at SS, and between 6.7 ps before and 8.4 ps after it at FF.
 
 The Liberty models carry each tree as a minimum and a maximum clock tree
-path on the clock pin. For a rising ``clk`` these are 379.9 ps and 462.6 ps
-at SS and 226.9 ps and 279.1 ps at FF, and for ``pclk`` 119.6 ps and
-139.3 ps at SS and 74.6 ps and 86.1 ps at FF. The chip balances against the
+path on the clock pin. For a rising ``clk`` these are 357.2 ps and 442.6 ps
+at SS and 214.6 ps and 267.0 ps at FF, and for ``pclk`` 118.4 ps and
+136.3 ps at SS and 73.6 ps and 84.1 ps at FF. The chip balances against the
 mean of the table above, not against these arcs, because the port budgets
 count from it.
 
@@ -193,26 +198,26 @@ port. The SDC takes each input and output delay against its clock at the
 clock pin of one reference register, the register whose arrival lies
 nearest the mean in the session that reads it. The hand-off SDC of each mode
 was written in a session of the slow corner and names
-``capture_data[500]_reg`` for ``clk`` and
-``u_apb_reset_sync.sync[1]_reg`` for ``pclk``. The next table gives
+``u_fetch.a_x[1665]_reg`` for ``clk`` and
+``u_apb_reset_sync.stretch[0]_reg`` for ``pclk``. The next table gives
 their arrival against the mean of section 2.2, from the sign-off timing of
 the final database with the block's SDC, one corner in each session.
 
-.. table:: Reference registers of the hand-off SDC, run 29
+.. table:: Reference registers of the hand-off SDC, run 31
 
    ====================================  ========  ==========  =========  ==========  =========
    Register                              Clock     Arrival SS  Mean SS    Arrival FF  Mean FF
    ====================================  ========  ==========  =========  ==========  =========
-   ``capture_data[500]_reg``             ``clk``   454.4 ps    454.1 ps   272.3 ps    266.2 ps
-   ``u_apb_reset_sync.sync[1]_reg``      ``pclk``  157.8 ps    156.6 ps   91.2 ps     91.3 ps
+   ``u_fetch.a_x[1665]_reg``             ``clk``   434.4 ps    434.4 ps   257.1 ps    254.8 ps
+   ``u_apb_reset_sync.stretch[0]_reg``   ``pclk``  151.2 ps    150.5 ps   88.2 ps     88.3 ps
    ====================================  ========  ==========  =========  ==========  =========
 
 Sign-off reads the block's SDC in a session of each corner and so chooses
-the reference again at each. For ``clk`` it chose ``u_fetch.a_y[1512]_reg``
-at SS, ``capture_data[80]_reg`` at TT and ``u_fetch.sel_kp[2]_reg`` at FF,
+the reference again at each. For ``clk`` it chose ``u_fetch.a_x[1097]_reg``
+at SS, ``u_fetch.a_x[206]_reg`` at TT and ``u_fetch.a_x[1477]_reg`` at FF,
 each within 0.01 ps of the mean of its corner. For ``pclk`` it chose
-``u_apb.snapshot_captured_reg`` at SS and ``u_apb_reset_sync.sync[1]_reg``
-at TT and FF, each within 0.27 ps of the mean.
+``u_cdc.commit_wanted_reg`` at SS, ``u_apb_reset_sync.stretch[0]_reg`` at TT
+and ``u_apb.copy_spectra[31]_reg`` at FF, each within 0.23 ps of the mean.
 
 An input with a budget of 375 ps must be valid at its pin 375 ps after the
 clock edge reaches the reference register, and it may change no earlier than
@@ -223,17 +228,18 @@ or take the difference from its budget.
 
 The mean stands for every register on a port path only if each lies close
 to it. Sign-off holds the 560 ``clk`` port registers within 5% of the period
-of the mean (47.05 ps) at SS, TT and FF in mode ``func``, and run 29 meets
-this at every corner. The furthest from the mean is ``capture_data[2]_reg``,
-36.1 ps before it at SS, and at TT and FF ``norm_y[0]_reg``, 24.5 ps and
-22.3 ps before it. No port register lags the mean by more than 11.2 ps at
-SS. The 126 ``pclk`` port registers lie within 9.4 ps of their mean.
+of the mean (47.05 ps) at SS, TT and FF in mode ``func``, and run 31 meets
+this at every corner. The furthest from the mean is
+``capture_data[326]_reg``, 25.5 ps after it at SS and 20.7 ps after it at
+TT, and at FF ``capture_data[428]_reg``, 19.1 ps after it. No port register
+leads the mean by more than 23.8 ps at SS (``capture_data[16]_reg``). The
+126 ``pclk`` port registers lie within 8.1 ps of their mean.
 
 ``rst_n`` and ``presetn`` carry no budget against a clock. Each enters a
 two-flop synchronizer, so each path from them is bounded by one period of its
 clock without clock latency (941 ps from ``rst_n``, 10 ns from ``presetn``)
 and has no hold check. The path from ``rst_n`` meets its bound with
-+400.6 ps at SS and +628.2 ps at FF.
++431.5 ps at SS and +643.5 ps at FF.
 
 3.2 Measured port slack
 -----------------------
@@ -242,41 +248,44 @@ The next table gives the budgets and the worst slack of each group of ports
 in mode ``func``, timed on the final database and its extracted parasitics
 with the block's SDC, its uncertainty and derates, one corner in each
 session (``make integration-figures``). The figures agree with the
-sign-off timing of run 29.
+sign-off timing of run 31.
 
-.. table:: Port budgets and worst port slack in mode func, run 29
+.. table:: Port budgets and worst port slack in mode func, run 31
 
    ===============  =====================  ==========  ==========  ==========  ==========
    Ports            Budget, load           Setup, SS   Hold, SS    Setup, FF   Hold, FF
    ===============  =====================  ==========  ==========  ==========  ==========
-   ``sp_*`` in      0 to 375 ps            +27.3 ps    +95.9 ps    +224.2 ps   +37.0 ps
-   ``tp_*`` out     0 to 470 ps, 10 fF     +89.6 ps    +152.2 ps   +243.4 ps   +75.2 ps
-   ``apb_*`` in     0 to 4.5 ns            +37.6 ps    +65.2 ps    +351.7 ps   +25.2 ps
-   ``apb_*`` out    0 to 4.5 ns, 5 fF      +37.6 ps    +157.0 ps   +351.7 ps   +76.6 ps
-   ``scan_in``      0 to 45% of period     +154.5 ps   +57.1 ps    +319.2 ps   +21.0 ps
-   ``scan_out``     0 to 45% of period,    +273.2 ps   +104.3 ps   +371.5 ps   +45.3 ps
+   ``sp_*`` in      0 to 375 ps            +51.4 ps    +40.5 ps    +232.9 ps   +16.0 ps
+   ``tp_*`` out     0 to 470 ps, 10 fF     +147.1 ps   +166.5 ps   +294.3 ps   +86.0 ps
+   ``apb_*`` in     0 to 4.5 ns            +18.4 ps    +60.2 ps    +362.3 ps   +21.6 ps
+   ``apb_*`` out    0 to 4.5 ns, 5 fF      +18.4 ps    +166.1 ps   +362.3 ps   +84.2 ps
+   ``scan_in``      0 to 45% of period     +181.7 ps   +57.3 ps    +333.6 ps   +20.6 ps
+   ``scan_out``     0 to 45% of period,    +248.4 ps   +119.9 ps   +359.3 ps   +58.7 ps
                     5 fF
    ===============  =====================  ==========  ==========  ==========  ==========
 
 Every group meets setup and hold at SS and FF, and sign-off finds no port
-miss at TT either. The least hold slack of any port is that of
-``scan_in[8]`` into the first flop of chain 8 (``shadow_ki[2]_reg``),
-+21.0 ps at FF and +33.8 ps at TT. The spectrum bus keeps +37.0 ps of hold
-at FF (``sp_data[21]``) and +63.2 ps at TT (``sp_data[29]``), because the
-flow times the core inputs for hold with a margin ahead of the reference
-register. Its least setup slack, +27.3 ps at SS, is on ``sp_valid`` into
-the enable of a capture clock gate, and is the least setup slack of any
-port.
+miss at TT either. The least hold slack of any port is that of the spectrum
+bus, +40.5 ps at SS, +25.3 ps at TT and +16.0 ps at FF, each on
+``sp_data[32]`` into ``capture_data[32]_reg``. The flow now times the core
+inputs for hold 5 ps ahead of the register nearest the FF mean. In release
+1.0.1 it took 25 ps ahead of the reference register of its two-corner
+session, which left +37.0 ps at FF on the bus. Next come ``scan_in[8]``
+into the first flop of chain 8 (``shadow_ki[1]_reg``), +20.6 ps at FF and
++34.4 ps at TT, and ``apb_pwdata[17]``, +21.6 ps at FF. The least setup
+slack of the spectrum bus, +51.4 ps at SS, is on ``sp_first`` into
+``u_capture.write_beat[3]_reg``. At FF it is on ``sp_valid`` into the
+enable of a capture clock gate.
 
 One path crosses the block without a register, from ``apb_paddr`` through
-the read data select to ``apb_prdata``. It takes 662.4 ps between the pins
+the read data select to ``apb_prdata``. It takes 681.6 ps between the pins
 at SS and is timed against both APB budgets in one ``pclk`` period, which
-sets the +37.6 ps of both APB rows at SS (``apb_paddr[8]`` to
-``apb_prdata[28]``).
+sets the +18.4 ps of both APB rows at SS (``apb_paddr[9]`` to
+``apb_prdata[2]``). This is the least setup slack of any port.
 
 In mode ``shift`` the hold figures of the table are those of mode ``func``.
-Setup keeps +37.6 ps on the same APB path, and any path that does not cross
-the block from the APB inputs has at least +3,959.5 ps at SS in the sign-off
+Setup keeps +18.4 ps on the same APB path, and any path that does not cross
+the block from the APB inputs has at least +3,726.4 ps at SS in the sign-off
 timing. That path runs from ``scan_en`` into a clock gate's SE pin, because
 the block's SDC leaves ``scan_en`` free in this mode (section 4.2) and times
 it against its scan budget.
@@ -289,31 +298,31 @@ it against its scan budget.
 
 Scan has nine chains, eight on ``clk`` and one on ``pclk``. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``. The next table gives the chains of
-run 29 from the stitching report of the build (``scan_chains.rpt``), which
+run 31 from the stitching report of the build (``scan_chains.rpt``), which
 also lists the flops of each chain in order from scan in. The wire is the
 length of the scan connections at stitching.
 
-.. table:: Scan chains, run 29
+.. table:: Scan chains, run 31
 
    =====  ========  ================  =================  =====  ==========
    Chain  Clock     Scan in           Scan out           Flops  Wire (um)
    =====  ========  ================  =================  =====  ==========
-   0      ``clk``   ``scan_in[0]``    ``scan_out[0]``    1,182  4,914.9
-   1      ``clk``   ``scan_in[1]``    ``scan_out[1]``    1,182  4,218.0
-   2      ``clk``   ``scan_in[2]``    ``scan_out[2]``    1,182  4,198.3
-   3      ``clk``   ``scan_in[3]``    ``scan_out[3]``    1,182  5,038.2
-   4      ``clk``   ``scan_in[4]``    ``scan_out[4]``    1,181  5,593.4
-   5      ``clk``   ``scan_in[5]``    ``scan_out[5]``    1,182  5,120.1
-   6      ``clk``   ``scan_in[6]``    ``scan_out[6]``    1,182  3,814.5
-   7      ``clk``   ``scan_in[7]``    ``scan_out[7]``    1,182  4,495.6
-   8      ``pclk``  ``scan_in[8]``    ``scan_out[8]``    137    413.6
+   0      ``clk``   ``scan_in[0]``    ``scan_out[0]``    1,182  4,950.2
+   1      ``clk``   ``scan_in[1]``    ``scan_out[1]``    1,182  4,428.9
+   2      ``clk``   ``scan_in[2]``    ``scan_out[2]``    1,182  4,611.3
+   3      ``clk``   ``scan_in[3]``    ``scan_out[3]``    1,182  4,661.8
+   4      ``clk``   ``scan_in[4]``    ``scan_out[4]``    1,181  5,601.8
+   5      ``clk``   ``scan_in[5]``    ``scan_out[5]``    1,182  4,956.1
+   6      ``clk``   ``scan_in[6]``    ``scan_out[6]``    1,182  4,291.2
+   7      ``clk``   ``scan_in[7]``    ``scan_out[7]``    1,182  4,589.6
+   8      ``pclk``  ``scan_in[8]``    ``scan_out[8]``    137    342.1
    =====  ========  ================  =================  =====  ==========
 
 All 9,592 flops of the block are on a chain. A full load of the longest chain
 takes 1,182 shift cycles, 11.82 us at 100 MHz. ``SDFHx1`` has only a QN
 output, so each chain inverts its data once for each flop. A chain of 1,182
 flops therefore passes its data through unchanged, while chains 4 and 8
-invert it. The scan shift check of run 29 shifted a pattern through all nine
+invert it. The scan shift check of run 31 shifted a pattern through all nine
 chains of the final netlist and passed.
 
 4.2 Shift mode
@@ -341,11 +350,11 @@ in place of ``scan_en``.
 5.1 Grid
 --------
 
-The supply nets are VDD and VSS. The next table gives the grid of run 29.
+The supply nets are VDD and VSS. The next table gives the grid of run 31.
 Each rail has one strap of each mesh layer in every 7.2 um, so the M8 and M9
 straps of the two rails cover 44% of each layer.
 
-.. table:: Power grid, run 29
+.. table:: Power grid, run 31
 
    =====  ===================  ========  ==========  =============  ====================================
    Layer  Direction            Width     Pitch       Straps         Use
@@ -374,7 +383,7 @@ The chip must not run its straps over the block, since the block uses M8
 and M9 itself. Counted from the block's origin, the strap ends lie at the
 positions of the next table.
 
-.. table:: Strap ends on the die edge, run 29
+.. table:: Strap ends on the die edge, run 31
 
    =====  ============  ====  ==============  ==================  ==================
    Layer  Edges         Rail  Ends per edge   First centre        Last centre
@@ -395,21 +404,21 @@ VSS.
 The block holds its static IR drop to 3% of the supply on each rail, measured
 from the strap ends (Amblygonite-TED specification, section 11). The drop of
 the chip grid up to the strap ends adds to it and must be budgeted by the
-chip. The sign-off IR check of run 29 fed each rail at its 92 or 96 strap
+chip. The sign-off IR check of run 31 fed each rail at its 92 or 96 strap
 ends only, 0.8 um inside the die edge, at 0.7 V, with the power of the
 workload run at TT. The next table gives its result.
 
-.. table:: Static IR drop, run 29
+.. table:: Static IR drop, run 31
 
-   ====  ========  =======  =====  ===================================
+   ====  ========  =======  =====  ===========================================
    Rail  Drop      Share    Limit  Worst instance (x, y in um)
-   ====  ========  =======  =====  ===================================
-   VDD   14.0 mV   2.00%    3%     ``hold26238`` (36.909, 120.69)
-   VSS   8.6 mV    1.23%    3%     ``clkload763`` (78.948, 76.14)
-   ====  ========  =======  =====  ===================================
+   ====  ========  =======  =====  ===========================================
+   VDD   13.4 mV   1.91%    3%     ``clkbuf_leaf_0_clk`` (37.044, 128.79)
+   VSS   9.5 mV    1.36%    3%     ``clkbuf_1_1__f_clk_core`` (72.414, 127.98)
+   ====  ========  =======  =====  ===========================================
 
-The workload run (one spectrum every 16 cycles) gives 51.6 mW at TT, 0.7 mW
-of it leakage, so the block draws about 74 mA at full load. The four SRAMs
+The workload run (one spectrum every 16 cycles) gives 50.9 mW at TT, 0.7 mW
+of it leakage, so the block draws about 73 mA at full load. The four SRAMs
 take 23.7 mW of it, 5.9 mW each, which is the SRAM model's own 1.9 mW and
 the 4 mW for each active SRAM that the specification's limit states. At
 their supply pins the drop is 4.7 to 6.4 mV on VDD and 4.0 to 5.6 mV on
@@ -494,30 +503,31 @@ edges, no port delays and no derate). Setup, hold and clock latency must
 agree within 0.5 ps. Delays to outputs (clock-to-output and through the
 block) must agree within 4.0 ps.
 
-The check of run 29 passed all of its 12,408 items. The next table gives
+The check of run 31 passed all of its 12,408 items. The next table gives
 them by group.
 
-.. table:: View check, run 29
+.. table:: View check, run 31
 
    ==========================================  ======  ======  ==========================================
    Group                                       Items   Failed  Largest difference
    ==========================================  ======  ======  ==========================================
    Files, SPEF, GDS and both SDCs              18      0
    LEF against the database                    656     0
-   Models of mode ``func``, SS, TT and FF      5,822   0       Delays to outputs 0.87 ps early at SS
-   Models of mode ``shift``, SS, TT and FF     5,912   0       Delays to outputs 0.87 ps early at SS
+   Models of mode ``func``, SS, TT and FF      5,822   0       Delays to outputs 0.67 ps early at SS
+   Models of mode ``shift``, SS, TT and FF     5,912   0       Delays to outputs 0.67 ps early at SS
    ==========================================  ======  ======  ==========================================
 
 Setup, hold and clock latency of the models agree with flat timing to
 within 0.01 ps. Every delay to an output of the slow and fast models is
-early. The largest at SS is on ``apb_prdata[7]``, whose clock-to-output with
-the output falling is 0.87 ps early (model 980.38 ps, flat 981.25 ps), as
-are its delays from the APB inputs. This leaves 3.13 ps of the 4.0 ps
-tolerance. The fast models are up to 0.82 ps early, also on
-``apb_prdata[7]``. A top that times the block with these models therefore
-sees the APB read data up to 0.87 ps early at SS. The models of release 1.0
-(run 26), which left the port wire out of the load, were up to 3.99 ps
-early.
+early. The largest at SS is on ``apb_prdata[18]``, whose clock-to-output
+with the output falling is 0.67 ps early (model 985.94 ps, flat
+986.61 ps). Its delays from the APB inputs are 0.64 ps early, and in mode
+``shift`` its delay from ``presetn`` is 0.67 ps early. This leaves 3.33 ps
+of the 4.0 ps tolerance. The fast models are up to 0.60 ps early, also on
+``apb_prdata[18]``. A top that times the block with these models therefore
+sees the APB read data up to 0.67 ps early at SS. The models of release
+1.0.1 were up to 0.87 ps early, and those of release 1.0 (run 26), which
+left the port wire out of the load, up to 3.99 ps.
 
 7 Status
 ========
@@ -529,57 +539,58 @@ The block is signed off when the sign-off command gives SIGNOFF PASS on the
 routed design and the project's checks pass. The sign-off of this layout
 gave SIGNOFF PASS with 30 checks passed, while ``frozen``, ``antenna``,
 ``levels`` and ``record`` had nothing to judge. Setup and hold are met in
-both modes at SS, TT and FF, with at least +4.7 ps of setup at SS and
-+8.7 ps of hold at FF. The port register skew is 36.1 ps at SS against
-47.05 ps, and the clock slew 28.4 ps at TT against 60 ps. The IR drop,
+both modes at SS, TT and FF, with at least +10.4 ps of setup at SS and
++8.2 ps of hold at FF. The port register skew is 25.5 ps at SS against
+47.05 ps, and the clock slew 31.0 ps at TT against 60 ps. The IR drop,
 power, routing, DRC and LVS checks passed. The committed views were built
-from run 27's database, which equals run 29's, and the ``rebuilt`` check
-found them equal to those that run 29 built (9 of 9 items).
+from the database of trial ABC of run 30, which equals run 31's, and the
+``rebuilt`` check found them equal to those that run 31 built (9 of 9
+items).
 
 The project's checks passed with their fault cases, and ``make signoff``
 ended with 13 passed and 0 failed. The clock target check met all ten
-targets, among them the balanced group spread (63.4 ps against 80 ps). The
+targets, among them the balanced group spread (53.4 ps against 80 ps). The
 release commit and verdict are given in the Amblygonite-TED release notes
-1.0.1, sections 1 and 2.
+1.1, sections 1 and 2.
 
 7.2 Misses and weaknesses at the boundary
 -----------------------------------------
 
-The next table gives the known misses and weaknesses of run 29 that matter
+The next table gives the known misses and weaknesses of run 31 that matter
 at the boundary.
 
-.. list-table:: Misses and weaknesses at the boundary, run 29
+.. list-table:: Misses and weaknesses at the boundary, run 31
    :header-rows: 1
    :widths: 26 34 40
 
    * - Item
-     - Run 29
+     - Run 31
      - At the boundary
    * - Hold at the ports
-     - Met at every corner. The least is +57.1 ps at SS, +33.8 ps at TT and
-       +21.0 ps at FF, from ``scan_in[8]`` into ``shadow_ki[2]_reg``.
-     - The first flop of chain 8 has the least hold margin of any port
+     - Met at every corner. The least is +40.5 ps at SS, +25.3 ps at TT and
+       +16.0 ps at FF, from ``sp_data[32]`` into ``capture_data[32]_reg``.
+       Release 1.0.1 kept +37.0 ps at FF on the spectrum bus.
+     - The spectrum bus has the least hold margin of any port
    * - Balanced group spread
-     - Met, 63.4 ps at SS against 80 ps (89.6 ps in release 1.0). The
-       useful-skew gate is 7.7 ps off its plan against 20 ps, and the SRAM
-       branches lie within 26.2 ps of the mean.
+     - Met, 53.4 ps at SS against 80 ps (63.4 ps in release 1.0.1). The
+       useful-skew gate is 10.0 ps off its plan against 20 ps, and the SRAM
+       branches lie within 23.2 ps of the mean.
      - None directly, since the port budgets count from the mean
    * - Output models
-     - Delays to outputs are up to 0.87 ps early at SS in both modes, on
-       ``apb_prdata[7]``, against the 4.0 ps tolerance. Release 1.0 had
-       3.99 ps.
-     - A top timed with the models sees the APB read data up to 0.87 ps
+     - Delays to outputs are up to 0.67 ps early at SS in both modes, on
+       ``apb_prdata[18]``, against the 4.0 ps tolerance. Release 1.0.1 had
+       0.87 ps and release 1.0 3.99 ps.
+     - A top timed with the models sees the APB read data up to 0.67 ps
        early at SS
    * - Shift mode in OpenSTA
      - The hand-off shift SDC holds ``scan_en`` at 1 at the port
      - A top timed flat in OpenSTA holds the scan flops' SE pins instead
        (section 4.2)
    * - Setup at the ports
-     - Met at every corner. The least is +27.3 ps at SS, from ``sp_valid``
-       into the enable of a capture clock gate. The APB through path from
-       ``apb_paddr[8]`` to ``apb_prdata[28]`` keeps +37.6 ps.
-     - ``sp_valid`` and the APB read data have the least setup margin of
-       any port
+     - Met at every corner. The least is +18.4 ps at SS, on the APB through
+       path from ``apb_paddr[9]`` to ``apb_prdata[2]``. The spectrum bus
+       keeps +51.4 ps, on ``sp_first``.
+     - The APB read data has the least setup margin of any port
    * - SRAM model
      - Typical only, derated 10% for SS
      - Read paths, SRAM hold buffers, SRAM power and its share of the IR
