@@ -17,9 +17,10 @@ tests) and the fetch schedule simulation (5,331 spectra at each of ``LANES`` =
 4, 5 and 6) passed at commit 857dd3a, whose RTL is that of run 11. Run 18 stands
 for the whole sign-off run of run 18, where a row names it. The RTL has not
 changed since run 11, and the whole sign-off runs of run 23 (commit 3db2e7e),
-run 26 (commit 052ee08, release 1.0) and run 29 (commit 6820042, release
-1.0.1) passed the bench, gatesim, crossings, four-state and floorplan checks
-again, so every row that names run 11 for one of them passes in run 29 too.
+run 26 (commit 052ee08, release 1.0), run 29 (commit 6820042, release
+1.0.1) and run 31 (commit 54c3c69, release 1.1) passed the bench, gatesim,
+crossings, four-state and floorplan checks again, so every row that names
+run 11 for one of them passes in run 31 too.
 
 .. csv-table:: Review findings
    :header-rows: 1

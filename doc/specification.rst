@@ -746,9 +746,15 @@ purpose, and the spread of section 8.5 includes these offsets. The clock
 stage gives each move in its log and counts them in its report.
 
 The SRAM inputs need 50 ps of hold, and run 10 missed it by up to 15.6 ps
-at FF once routed. The flow's stages therefore ask 20 ps more hold at the
-SRAM clock pins than the sign-off modes up to routing, and 15 ps more
-after it, where the ECO's reroute moves the wires again.
+at FF once routed. The flow's stages therefore ask more hold at the SRAM
+clock pins than the sign-off modes: 20 ps more up to routing and 15 ps more
+after it, where the ECO's reroute moves the wires again, up to release
+1.0.1, and 12 ps and 5 ps from release 1.1, sized from run 27's routed
+layout (run 30). From release 1.1 the flow also refers the hold of
+``sp_*`` and the core scan inputs, once the tree is built, to the register
+nearest the mean arrival at FF among those that reach no later than the
+mean at SS, 5 ps ahead of it, where it had referred them to the two-corner
+mean 25 ps ahead of it.
 
 Only paths from registers count at a gate's enable when a move is judged.
 The reset port reaches the enables under a maximum delay with no clock at
@@ -971,36 +977,46 @@ out. Each further lane adds about 4,700 cells.
 12.2 Placed count and LANES
 ---------------------------
 
-The planned size of the block is about 70,500 placed cells at ``LANES`` = 4,
-which is the count of run 11 (70,490 cells without taps, fillers and the four
-SRAMs). It replaces the first plan of about 50,000 cells, which took 42,000 to
-45,000 synthesized cells and about 9,000 cells added by the layout. Run 11
-synthesized 51,602 cells, and its layout removed 888 of them and added 19,776.
-The next table gives the origin of every cell of run 11's final database, as
-``make breakdown`` counts it from the stage databases and reports.
+The planned size of the block is about 64,500 placed cells at ``LANES`` = 4,
+the count of release 1.1 (run 31: 64,549 cells without taps, fillers and the
+four SRAMs). It replaces the planned size of about 70,500 cells of release 1.0
+(run 11: 70,490) and the first plan of about 50,000 cells, which took 42,000
+to 45,000 synthesized cells and about 9,000 cells added by the layout. Both
+runs synthesized 51,602 cells. The next table gives the origin of every cell
+of the two final databases, as ``make breakdown`` counts it from the stage
+databases and reports.
 
-.. table:: Placed cells by origin, run 11
+.. table:: Placed cells by origin, runs 11 and 31
 
-   ===============  ==============================================  ==========
-   Stage            Cells                                           Count
-   ===============  ==============================================  ==========
-   Synthesis        Synthesized cells kept                          50,714
-   Placement        Buffers kept by timing-driven global placement  10,127
-   Placement        Port buffers                                    572
-   Placement        Slew repair                                     137
-   Placement        Setup repair (193 buffers, 10 clones)           203
-   Scan stitching   ``scan_en`` tree and its repair                 395
-   Scan stitching   Scan input buffers                              9
-   Clock stage      Tree buffers                                    1,319
-   Clock stage      Dummy loads of the tree builder                 875
-   Clock stage      Latency (95), SRAM clock (10), leaf split (12)  122
-                    and useful-skew (5) buffers
-   Clock stage      Setup repair (437 buffers, 9 clones)            446
-   Clock stage      Hold repair                                     4,994
-   Global route     Slew (49), setup (91) and hold (86) repair      226
-   ECO              Hold repair                                     351
-   **Total**                                                        **70,490**
-   ===============  ==============================================  ==========
+   ===============  ==============================================  ==========  ==========
+   Stage            Cells                                           Run 11      Run 31
+   ===============  ==============================================  ==========  ==========
+   Synthesis        Synthesized cells kept                          50,714      51,577
+   Placement        Buffers kept by timing-driven global placement  10,127      0
+   Placement        Port buffers                                    572         609
+   Placement        Slew and capacitance repair                     137         3,859
+   Placement        Setup repair (buffers and clones)               203         652
+   Scan stitching   ``scan_en`` tree and its repair                 395         281
+   Scan stitching   Scan input buffers                              9           9
+   Clock stage      Tree buffers                                    1,319       1,342
+   Clock stage      Dummy loads of the tree builder                 875         886
+   Clock stage      Latency, SRAM clock, leaf split, early-gate     122         126
+                    pad and useful-skew buffers
+   Clock stage      Setup repair (buffers and clones)               446         916
+   Clock stage      Hold repair                                     4,994       3,411
+   Global route     Slew, setup and hold repair                     226         471
+   ECO              Hold repair                                     351         410
+   **Total**                                                        **70,490**  **64,549**
+   ===============  ==============================================  ==========  ==========
+
+Release 1.1 keeps global placement's repair virtual and sizes the flow's hold
+margins from a routed layout (section 8.6). Without the placer's buffers the
+repair after placement found 1,231 nets over the slew limit and 228 over the
+capacitance limit at SS and put 3,859 buffers on them: 826 on the capture
+data, each bit of which reaches two SRAMs, 1,406 on the fetch's rotate and
+pick selects, each a flop with 64 loads, and 213 behind the capture
+registers. The synthesized buffers that run 11's placer removed stay. The
+rest of this section up to the area recovery table describes run 11.
 
 Synthesis gave 51,602 cells, against the 42,000 to 45,000 of section 12.1. The
 layout removed 21 tie cells at scan insertion and 867 synthesized buffers,
@@ -1043,7 +1059,7 @@ follow it and up to four logic cells.
 
 The write data into the SRAMs leaves the capture registers through one gate
 and takes about 5.6 buffers a bit. The SRAM asks 50 ps of hold, and the flow
-asks 20 ps more at the SRAM clock pins (section 8.6). This hold is repaired at
+asked 20 ps more at the SRAM clock pins in run 11 (section 8.6). This hold is repaired at
 the clock stage on estimated wires. Once routed in run 11, the write-data
 inputs keep a median hold slack of 77 ps in the flow's mode (10% of them under
 45 ps), while a hold buffer adds about 12 to 28 ps at FF. The capture
@@ -1063,69 +1079,57 @@ cycles (section 13), so the corrected size leaves the choice as it is. Each
 further lane adds about 4,700 synthesized cells with the buffers that come
 with them. The design is neither padded nor cut to meet the first plan.
 
-The next table lists buffers that a change at their cause would remove, as
-area recovery for a later release. Each estimate is the count that run 11
-gives the cause, so it is an upper bound. Release 1.0.1 takes none of these
-changes. Trials of the placement and clock stages (run 30) took the first,
-a hold margin on the capture registers' inputs sized from the routed layout
-in place of the second, a hold margin at the SRAM clock pins sized from the
-routed layout in place of the third, and the fourth. The table after it
-gives their counts at the clock stage.
+The next table lists the buffers of run 11 that a change at their cause
+could remove, the estimate made from run 11 for each, and what release 1.1
+measured. The measured counts compare run 31 with run 29 (release 1.0.1,
+whose layout differs from run 11's only in the clock stage's pad pass) in
+the final database, except where a trial is named.
 
-.. table:: Area recovery for a later release
+.. table:: Area recovery
 
-   =============================  ====================================  ========
-   Buffers                        Change at their cause                 Estimate
-   =============================  ====================================  ========
-   Kept by timing-driven global   Global placement with virtual         7,300
-   placement                      repair, so that the repair after
-                                  placement buffers only what the
+   =============================  ====================================  ========  ===================================
+   Buffers                        Change at their cause                 Estimate  Release 1.1
+   =============================  ====================================  ========  ===================================
+   Kept by timing-driven global   Global placement with virtual         7,300     Taken: 10,127 placer buffers
+   placement                      repair, so that the repair after                replaced by 3,859 repair and 440
+                                  placement buffers only what the                 more setup buffers after placement
                                   placed design needs
-   Hold on the capture            A minimum input delay on ``sp_*``     1,980
-   registers' inputs              that the sender guarantees, in the
-                                  interface
-   Hold on the SRAM write data    Hold at the SRAM inputs repaired on   1,600
-                                  routed parasitics in place of the
-                                  clock stage
-   Dummy loads of the clock tree  Tree built without dummy loads        875
-   Hold on scan shift paths       Chains reordered by the built tree's  393
-                                  leaf buffers after the clock stage
-   =============================  ====================================  ========
+   Hold on the capture            Hold margin on ``sp_*`` sized from    1,980     Taken: clock stage 2,821 to 1,977
+   registers' inputs              a routed layout (section 8.6)                   (run 30 counts); 10 ps less saved
+                                                                                  148 more (run 32, trial E)
+   Hold on the SRAM write data    Hold margin at the SRAM clock pins    1,600     Taken: clock stage 2,270 to 1,074;
+                                  sized from a routed layout                      repaired at global route instead,
+                                                                                  it came back whole (trial F)
+   Hold on the capture            Capture registers clocked earlier     none      Not taken: 431 fewer on ``sp_*``,
+   registers' inputs              within the port skew bound                      369 more at the SRAMs, port lead
+                                                                                  41.5 ps of 47.05 (trial G)
+   Dummy loads of the clock tree  Tree built without dummy loads        875       Not taken: 882 fewer tree cells,
+                                                                                  546 more hold buffers, port lag
+                                                                                  35.2 ps (run 30, trial D)
+   Hold on scan shift paths       Chains reordered by the built tree's  393       Not tried: 89 shift hold buffers
+                                  leaf buffers after the clock stage              at the clock stage of run 31
+   =============================  ====================================  ========  ===================================
 
-The first change keeps the placer's repair virtual
-(``-keep_resize_below_overflow 0``). Its estimate is the 10,127 buffers less
-the 2,848 that the placer's first electrical repair inserted, which the repair
-after placement would need again. On the capture registers' inputs each 12 ps
-of guaranteed input delay removes about one buffer a bit, about 500 cells. The
-SRAM estimate removes, from run 11's routed layout, every hold buffer that can
-go at 20 ps a buffer while each SRAM input keeps 5 ps of hold slack. A tree
-without dummy loads may cost skew, which has not been measured. Register
-duplication in the RTL would recover little. Apart from ``scan_en``, which
-needs its tree in any chain order, no net takes more than 14 buffers in any
-step of run 11.
+Release 1.1 therefore ends at 64,549 cells, 6,170 under release 1.0.1 and
+4,549 over the 60,000 that it aimed at. What holds the count there is the
+design and its floorplan, not a margin of the flow:
 
-The next table gives the clock stage of run 27 (the layout of release
-1.0.1) against the trials of run 30, on estimated parasitics.
+* The synthesized cells (51,577 kept) are 6,500 to 9,500 over the first
+  estimate of section 12.1, and the RTL is frozen.
+* The capture data drives one SRAM on the west side and one on the east
+  side for every bit (sections 5.1 and 10.2), about 105 um apart, and
+  takes 826 slew buffers. The fetch's rotate and pick selects are flops with 64 loads
+  each and take 1,406.
+* On an ``sp_*`` hold path at FF the capture register's late clock comes
+  about 47 ps after the reference register's early clock under the derate,
+  and its hold time and the uncertainty add 11 ps, while a hold buffer adds
+  15 to 28 ps, so about three buffers stand on each input. An earlier capture clock moves that delay
+  to the SRAM write data, which the same registers launch.
 
-.. table:: Area recovery trials at the clock stage, run 30
-
-   =======================================  ========  =========  =========
-   Change                                   Cells     Hold       WNS at SS
-                                                      buffers
-   =======================================  ========  =========  =========
-   None (run 27)                            70,133    5,348      +9.6 ps
-   Placer's repair virtual                  64,890    4,629      +10.4 ps
-   Hold margins sized from run 27           68,771    4,086      +9.6 ps
-   Both                                     63,672    3,411      +10.4 ps
-   Tree without dummy loads                 69,860    5,894      +0.5 ps
-   =======================================  ========  =========  =========
-
-The tree without dummy loads saves 882 tree cells but needs 546 more hold
-buffers and lets the port registers lag the mean by 35.2 ps, so it was
-dropped. An earlier clock at the capture registers would move hold from
-their 516 inputs to the 1,024 write-data inputs of the SRAMs that they
-drive, so it was not tried. Scan chains reordered after the clock stage
-were not tried.
+A minimum input delay on ``sp_*`` that the sender guarantees, a floorplan
+that puts each capture bit's two SRAMs on one side, or an RTL that
+registers the selects closer to their loads would remove more. Each
+changes the interface, the floorplan or the RTL, and none is planned.
 
 12.3 Threshold voltages
 -----------------------

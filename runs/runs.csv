@@ -20,3 +20,4 @@ run,commit,stage,lanes,synth_cells,placed_cells,utilization_pct,wns_ps,tns_ps,ho
 26_release,052ee08,final,4,51602,70825,61.6,7.6,0.0,8.9,0,0,10444.5,20.9,release 1.0: make signoff from a clean clone of 052ee08 (resumed at global route in a second session at the same commit); every stage database equal to run 25; sign-off PASS with 30 checks and rebuilt 9 of 9; target check fails the balanced spread 89.6 ps; --release FAIL on faults (the target fault entry fails on the clean copy); wns and hold from sign-off at SS and FF; drc is the router marker count
 27_nested_gates,5e86b89,final,4,51602,70719,,4.7,0.0,8.7,0,0,10433.7,20.2,pad pass takes gates with gates below them from the root down; balanced spread 63.4 ps at SS (target met); sign-off FAIL on rebuilt only (views of run 26 committed); view check fails apb_prdata[7] model 4.15 ps early (fixed at 6a3c894 by folding the port wire capacitance); wns and hold from sign-off at SS and FF; drc is the router marker count
 29_release_1_0_1,6820042,final,4,51602,70719,61.6,4.7,0.0,8.7,0,0,10433.7,20.2,release 1.0.1: make signoff from a clean clone of 6820042 (target fault entry plants its fault); every stage database equal to run 27; sign-off PASS with 30 checks and rebuilt 9 of 9; make signoff 13 passed 0 failed; --release PASS with 31 checks (faults 6 of 6); wns and hold from sign-off at SS and FF; drc is the router marker count
+31_release_1_1,54c3c69,final,4,51602,64549,60.7,10.4,0.0,8.2,0,0,10193.2,23.8,release 1.1: make signoff from a clean clone of 54c3c69 (placer repair virtual; hold margins sized from run 27); every stage database equal to trial ABC of run 30; sign-off PASS with 30 checks and rebuilt 9 of 9; make signoff 13 passed 0 failed; wns and hold from sign-off at SS and FF; drc is the router marker count

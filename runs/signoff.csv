@@ -12,17 +12,17 @@ ted,bench_tracking_end_ns,6122.9
 ted,bench_tracking_start_ns,341.4
 ted,bench_workload_end_ns,1801.8
 ted,bench_workload_start_ns,296.2
-ted,cell_area_um2,10433.7
+ted,cell_area_um2,10193.2
 ted,core_area_um2,27170.9
 ted,die_area_um2,27898.1
 ted,excepted_endpoints,1708
 ted,exceptions,12
-ted,hold_slack_ns,0.008652
+ted,hold_slack_ns,0.008244
 ted,latency_fixed_cycles,26
 ted,max_delays_ns,10.941
 ted,period_ns,0.941
-ted,power_mw,51.5536
-ted,setup_slack_ns,0.004661
+ted,power_mw,50.9134
+ted,setup_slack_ns,0.010352
 ted,synth_cells,51602
 ted,timed_endpoints,40834
-ted,wire_length_um,516363
+ted,wire_length_um,520291

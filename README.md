@@ -8,36 +8,49 @@ sends a 24-bit timing-phase word to the interpolator once per spectrum. It is
 an ASAP7 hard macro at 1.0625 GHz (941 ps) with four `fakeram7_64x256` SRAMs,
 full scan and clock gating.
 
-![Layout of the ted level, run 29](runs/layout.png)
+![Layout of the ted level, run 31](runs/layout.png)
 
-The picture is the final database of run 29 in [runs/runs.csv](runs/runs.csv),
-the release run of 1.0.1, drawn by `make release-picture` (`flow/picture.tcl`
+The picture is the final database of run 31 in [runs/runs.csv](runs/runs.csv),
+the release run of 1.1, drawn by `make release-picture` (`flow/picture.tcl`
 and `flow/picture.py`). It shows the die outline, the four SRAMs along the
 north edge, the placed cells coloured by unit, the M8 and M9 straps as thin
 lines and the signal pins on their edges by group. The fetch fills the
 channel between the SRAM columns, and the lanes, the back end and the
 control logic lie below. Clock tree cells are drawn as "other".
 [runs/place.png](runs/place.png) colours the placed cells by unit on the
-placement database, which runs 26 to 29 share byte for byte.
+placement database of run 27 (release 1.0.1).
 
 ## Status
 
-Every figure of this page comes from run 29 at commit 6820042 (release
-1.0.1), unless a sentence or row names another run.
+Every figure of this page comes from run 31 at commit 54c3c69 (release
+1.1), unless a sentence or row names another run.
+
+Release 1.1 is commit 54c3c69 and run 31
+([runs/31_release_1_1.rst](runs/31_release_1_1.rst), notes in
+[doc/release_1.1.rst](doc/release_1.1.rst)). Run 31 is `make signoff
+RECORD=--record` from a clean clone of that commit with an empty build
+folder. It gives **`SIGNOFF PASS`** with 30 checks passed, and `make
+signoff` ends `signoff: 13 passed, 0 failed`: setup +10.4 ps at SS, hold
++8.2 ps at FF and +16.0 ps at TT in both modes, port skew 25.5 ps against
+47.05 ps, balanced spread of the clock tree 53.4 ps against 80 ps, clock
+slew 31.0 ps at TT, IR drop 1.91% on VDD and 1.36% on VSS, and `rebuilt` 9 of 9 on the
+committed views. `signoff run signoff/ted.toml --release` on the same
+build gives **`SIGNOFF PASS`** with 31 checks passed, every fault entry
+among them, so release 1.1 meets the release bars. Every stage database
+of run 31 equals that of trial ABC of run 30 byte for byte. `signoff/pending` is empty.
+
+Release 1.1 recovers area: global placement keeps its repair virtual, and
+the flow's hold margins are sized from a routed layout. Its layout has
+**64,549 placed cells** (10,193.2 um2), against 70,719 in release 1.0.1
+and the first estimate of about 50,000; the 60,000 that release 1.1 aimed
+at is missed by 4,549. Specification 12.2 gives the cells by origin and
+what holds the count there, and the run records 30 to 32 the trials.
 
 Release 1.0.1 is commit 6820042 and run 29
 ([runs/29_release_1_0_1.rst](runs/29_release_1_0_1.rst), notes in
-[doc/release_1.0.1.rst](doc/release_1.0.1.rst)). Run 29 is `make signoff
-RECORD=--record` from a clean clone of that commit with an empty build
-folder. It gives **`SIGNOFF PASS`** with 30 checks passed, and `make
-signoff` ends `signoff: 13 passed, 0 failed`: setup +4.7 ps at SS, hold
-+8.7 ps at FF and +16.2 ps at TT in both modes, port skew 36.1 ps against
-47.05 ps, balanced spread of the clock tree 63.4 ps against 80 ps, clock
-slew 28.4 ps at TT, IR drop 2.00% on VDD, and `rebuilt` 9 of 9 on the
-committed views. `signoff run signoff/ted.toml --release` on the same
-build gives **`SIGNOFF PASS`** with 31 checks passed, every fault entry
-among them, so release 1.0.1 meets the release bars. Every stage database
-of run 29 equals run 27's byte for byte. `signoff/pending` is empty.
+[doc/release_1.0.1.rst](doc/release_1.0.1.rst)): `SIGNOFF PASS` with 30
+checks and `--release` `SIGNOFF PASS` with 31 checks, 70,719 cells. A
+checkout of commit 6820042 still builds its layout.
 
 Release 1.0 is commit 052ee08 and run 26
 ([doc/release_1.0.rst](doc/release_1.0.rst)). Its sign-off gave `SIGNOFF
@@ -60,25 +73,24 @@ Hand-off files, all built by `make views` into `build/ted/views/`:
 | `ted.v`, `ted_pg.v` | Final netlist without and with supply pins | no |
 | `ted.spef` | Final extraction | no |
 
-The integration notes ([doc/integration.rst](doc/integration.rst)) and the
-power report ([doc/power.rst](doc/power.rst)) give run 29's figures.
+The power report ([doc/power.rst](doc/power.rst)) gives run 31's figures
+beside run 29's, and the integration notes
+([doc/integration.rst](doc/integration.rst)) give run 31's.
 
 Open:
-- Area recovery toward the planned size, as release 1.1. Trials of the
-  placement and clock stages ([runs/30_area_trials.rst](runs/30_area_trials.rst))
-  cut the clock stage's count from 70,133 to 63,672 cells: global
-  placement keeps its repair virtual, and the flow's hold margins at the
-  SRAM clock pins and on the core inputs are sized from run 27's routed
-  layout. The flow at the head of `main` carries these changes, so it no
-  longer builds release 1.0.1's layout, which a checkout of commit 6820042
-  does. The whole-flow trial of these changes (trial ABC) routed with no
-  violation and ended at 64,549 cells and 10,193.2 um2, with WNS +10.4 ps
-  at SS and hold +6.9 ps at FF in the flow's mode. Its sign-off passed
-  every check but `rebuilt` and `record`, which compare with what run 29
-  committed (setup +10.4 ps at SS, hold +8.2 ps at FF, port skew 25.5 ps,
-  50.9 mW), and its target check passed all ten targets (balanced spread
-  53.4 ps). The target of at most 60,000 placed cells for release 1.1 is
-  not reached, and release 1.1 has not been made.
+- The placed count: 64,549 against the 60,000 that release 1.1 aimed at.
+  The largest groups left are the synthesized cells (51,577), the repair
+  after placement (3,859, most of it on the capture data, which runs from
+  the west edge to an SRAM on each side, and on the fetch's select flops
+  of 64 loads each) and the clock stage's hold buffers (3,411, of which
+  1,977 on `sp_*`). Trials after release 1.1
+  ([runs/32_hold_trials.rst](runs/32_hold_trials.rst)) judged at global
+  route saved at most 362 cells: less hold margin on `sp_*` and at the
+  SRAMs (E), the SRAMs' hold left to global routing (F, where it came back
+  whole) and an earlier clock at the capture registers (G, which moves the
+  hold to the SRAM write data and uses 41.5 ps of the 47.05 ps port skew
+  bound). None is taken, and no further change is planned that would
+  reach 60,000 without the RTL or the floorplan.
 
 ## Known weaknesses
 
@@ -90,9 +102,10 @@ Open:
   commit that meets an APB reset is dropped or taken whole). The
   accumulator's term in the root clock enable changes only power, since the
   fetch's spacing counter keeps the gate open longer.
-- The placed count is 41% over the first estimate of 50,000 at the
-  smallest legal `LANES` (70,719 in run 29); specification 12.2 gives the
-  breakdown, and the area trials of run 30 the causes.
+- The placed count is 29% over the first estimate of 50,000 at the
+  smallest legal `LANES` and 4,549 over the 60,000 that release 1.1 aimed
+  at (64,549 in run 31); specification 12.2 gives the breakdown, and the
+  area trials of runs 30 and 32 the causes.
 - The power check cuts each bench run when its window closes, so the
   bench's end-of-run checks do not run there, and zero-delay activity leaves
   glitches out. The scan shift simulation checks chain lengths, not the
@@ -119,8 +132,8 @@ Open:
   `gate_registers` in `flow/clock_procs.tcl`. They are left as they are
   while the runs of that code are open, since a merge changes the flow's
   inputs.
-- The Liberty models' delays to outputs lie up to 0.87 ps under flat
-  timing in run 29 (`apb_prdata[7]` at SS). The model writer gives each
+- The Liberty models' delays to outputs lie up to 0.67 ps under flat
+  timing in run 31 (`apb_prdata[18]` at SS; 0.87 ps in run 29). The model writer gives each
   output its port wire's capacitance as a pin capacitance, which a top
   leaves out of the load, so the views of release 1.0 were up to 3.99 ps
   early, and run 27's missed the view check's 4.0 ps tolerance (4.15 ps).
@@ -132,8 +145,9 @@ Open:
   rule of specification 8.6 acts on the estimate. The error differs from
   branch to branch: the loop filter's registers led the mean by 30.4 ps on
   the estimate and by 49.3 ps routed (run 23).
-- The balanced group of the clock tree spreads over 63.4 ps at SS in run
-  29 against the 80 ps budget (89.6 ps in release 1.0). The early-gate pad
+- The balanced group of the clock tree spreads over 53.4 ps at SS in run
+  31 against the 80 ps budget (63.4 ps in release 1.0.1, 89.6 ps in
+  release 1.0). The early-gate pad
   adds whole buffer steps (about 24 ps), so a gate padded for a small lead
   can set the late end, as a fetch gate padded for 12.1 ps of lead did in
   run 26.
@@ -153,24 +167,24 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | no negative slack at 941 ps | +4.7 ps | run 29, sign-off `slack` |
-| Hold at SS, TT and FF | no negative slack | +22.6, +16.2 and +8.7 ps | run 29, sign-off `slack` |
-| Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | run 29, sign-off `bench` (`test=workload`) |
-| Latency | 38 + 64/LANES = 54 cycles | 42 | run 29, sign-off `bench` (`test=workload`) |
+| Core clock, setup at SS | no negative slack at 941 ps | +10.4 ps | run 31, sign-off `slack` |
+| Hold at SS, TT and FF | no negative slack | +21.4, +16.0 and +8.2 ps | run 31, sign-off `slack` |
+| Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | run 31, sign-off `bench` (`test=workload`) |
+| Latency | 38 + 64/LANES = 54 cycles | 42 | run 31, sign-off `bench` (`test=workload`) |
 | LANES | 4, 5 or 6 | 4 (ID register) | bench `test=workload` |
-| Placed cells | about 50,000 | 70,719 (51,602 synthesized) | run 29, sign-off `placement` |
+| Placed cells | about 50,000 (first estimate); at most 60,000 for release 1.1 | 64,549 (51,602 synthesized); 70,719 in release 1.0.1 (run 29) | run 31, sign-off `placement` |
 | Starting utilization | 54% | 54.2% | run 04 |
 | Outline | H = 1.4 W | 141.2 x 197.6 um | run 04 |
-| SLVT share | at most 35% of cells | 20.2% | run 29, target check |
-| Flops behind clock gates | at least 90% | 99.3% | run 29, target check |
-| Idle power / full load | at most 12% | 2.4% | run 29, power check |
-| Tracking power / full load | at most 20% | 6.5% | run 29, power check |
-| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 454.7 ps, 63.4 ps, 26.2 ps | run 29, target check |
-| Clock slew at TT | 60 ps | 28.4 ps | run 29, sign-off `clocks` |
-| Port skew at SS | 47.05 ps | 36.1 ps | run 29, sign-off `clocks` |
-| Static IR drop | 3% per rail | 2.00% (14.0 mV) on VDD, 1.23% on VSS | run 29, sign-off `ir` |
+| SLVT share | at most 35% of cells | 23.8% | run 31, target check |
+| Flops behind clock gates | at least 90% | 99.3% | run 31, target check |
+| Idle power / full load | at most 12% | 2.5% | run 31, power check |
+| Tracking power / full load | at most 20% | 6.6% | run 31, power check |
+| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 435.4 ps, 53.4 ps, 23.2 ps | run 31, target check |
+| Clock slew at TT | 60 ps | 31.0 ps | run 31, sign-off `clocks` |
+| Port skew at SS | 47.05 ps | 25.5 ps | run 31, sign-off `clocks` |
+| Static IR drop | 3% per rail | 1.91% (13.4 mV) on VDD, 1.36% on VSS | run 31, sign-off `ir` |
 
-The whole sign-off run on run 29 gave the next verdicts.
+The whole sign-off run on run 31 gave the next verdicts.
 
 | Verdict | Checks |
 |---|---|
@@ -221,7 +235,7 @@ Other targets:
 | `make signoff` | Builds the GDS and views, then runs the whole sign-off and the project's checks on the final layout |
 | `make release-views` | Copies the Liberty models, the LEF and the hand-off SDC of a build into `views/` |
 | `make release-manifest` | Size and SHA-256 of every hand-off file of a build (`build/ted/views/manifest.txt`) |
-| `make power-report RUN=N` | The power report of a build (`build/ted/power_report.rst`, committed as `doc/power.rst`) |
+| `make power-report RUN=N` | The power report of a build (`build/ted/power_report.rst`, committed as `doc/power.rst`); with `BEFORE=DIR BEFORE_RUN=M` it adds a table against an earlier run's build |
 | `make integration-figures` | Pins, strap ends, clock arrivals and port slack of a build for the integration notes |
 | `make release-picture` | Layout picture of a build's final database: cells by unit, SRAMs, M8 and M9 straps, pins by group (`build/ted/layout_units.png`) |
 | `make early` | `signoff run --early` on the placed database |
@@ -232,7 +246,7 @@ Other targets:
 | `bash tests/back/run.sh`, `bash tests/ctrl/run.sh` | Unit benches |
 | `bash tests/four_state/run.sh` | Four-state power-up run in Icarus |
 
-Run 29 is `make signoff RECORD=--record` from a clean clone with an empty
+Run 31 is `make signoff RECORD=--record` from a clean clone with an empty
 build folder. It ended `signoff: 13 passed, 0 failed`, and every fault
 case failed as it must. `make release-views` copies
 the hand-off views of a build into `views/`, where the sign-off run's
