@@ -219,7 +219,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 16 min 46 s at commit 0793d53
+A clean clone with an empty HOME ran it in 17 min 14 s at commit ea3e2c8
 (`ci: 8 passed, 0 failed`). Placement takes longer there since commit
 460f677, because the repair after placement does the buffering that the
 placer kept before.
