@@ -89,3 +89,27 @@ global route, 176 more than E, and was dropped for the port skew it uses.
 None of these trials brings the count near 60,000. The hold buffers move
 between the two ends of the capture registers but do not go away, so the
 next release takes none of these changes.
+
+4 Floorplan trial
+=================
+
+Trial H places both X-polarization SRAMs on the west side and both
+Y-polarization SRAMs on the east side (``u_mem_bx`` and ``u_mem_ay``
+swapped), so that each capture data bit reaches one side only. It was
+placed from run 31's synthesized netlist and judged at placement against
+run 31's ``place.rpt``. It changes the floorplan of specification 10.2,
+so it is a trial only.
+
+.. table:: Placement at SS, run 31 and trial H (``place.rpt``)
+
+   ===================================  =============  =============
+   Figure                               Run 31         H
+   ===================================  =============  =============
+   Placed cells                         56,721         56,493
+   Repair buffers after placement       3,869          3,698
+   WNS, TNS after setup repair          -17.8,         -11.9,
+                                        -1,347.8 ps    -213.2 ps
+   ===================================  =============  =============
+
+Trial H saves 228 cells at placement and leaves less setup to the clock
+stage. Its clock stage had not ended when this record was written.
