@@ -5,13 +5,14 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/four_state
+build=${FOUR_STATE_DIR:-build/four_state}
+export DESIGN_JSON=${DESIGN_JSON:-design.json}
 mkdir -p "$build"
 command -v iverilog >/dev/null || { echo "four-state: iverilog not found"; exit 1; }
 
 files=$(tclsh <<'TCL'
 package require json
-set channel [open design.json]
+set channel [open $::env(DESIGN_JSON)]
 puts [join [dict get [json::json2dict [read $channel]] files]]
 TCL
 )

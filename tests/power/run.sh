@@ -9,7 +9,8 @@ export NETLIST=${NETLIST:-build/ted/final.v}
 export ODB=${ODB:-build/ted/final.odb}
 SPEF=${SPEF:-}
 
-build=build/power
+build=${POWER_DIR:-build/power}
+bench_dir=${BENCH_DIR:-tb}
 window_cycles=1280
 loads="workload tracking idle"
 mkdir -p "$build"
@@ -78,7 +79,7 @@ fi
 # Gate-level bench
 # ---------------------------------------------------------------------------
 
-sources="tb/ted_ref_pkg.sv tb/ted_tb.sv tb/fakeram7_64x256.sv $NETLIST $build/cells.v tests/power/power_window.sv"
+sources="$bench_dir/ted_ref_pkg.sv $bench_dir/ted_tb.sv tb/fakeram7_64x256.sv $NETLIST $build/cells.v tests/power/power_window.sv"
 bench=$build/bench
 simulator=$bench/Vpower
 
