@@ -563,45 +563,25 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc distance {a b} {
-  lassign [centre $a] ax ay
-  lassign [centre $b] bx by
-  expr {abs($ax - $bx) + abs($ay - $by)}
-}
-
 set chains {}
 for {set index 0} {$index < 9} {incr index} {
   lappend chains [chain $index]
 }
 
-# The new flop follows its nearest member in the chosen chain. The SI pin
-# that member fed, or the scan_out buffer, now reads the new flop.
+# A new flop goes at the head of its chain, between the scan_in buffer and
+# the first flop, so that no functional net takes a scan load. After its
+# nearest member, u_det.ad_low[4]_reg, hold_freeze_reg cost 11.1 ps of
+# setup on u_det.first_im.
 proc insert {flop index} {
   set members [lindex $::chains $index]
-  set best ""
-  foreach inst $members {
-    if {$best eq "" || [distance $inst $flop] < [distance $best $flop]} {
-      set best $inst
-    }
-  }
-  set position [lsearch $members $best]
-  set from [[$best findITerm QN] getNet]
-  if {$position + 1 < [llength $members]} {
-    set target [lindex $members [expr {$position + 1}]]
-    set after [[$target findITerm SI] getNet]
-    set pin [$target findITerm SI]
-  } else {
-    set port [[$::block findBTerm scan_out\[$index\]] getNet]
-    set pin [[driver $port] getInst]
-    set pin [$pin findITerm A]
-    set after [$pin getNet]
-  }
+  set pin [[lindex $members 0] findITerm SI]
+  set after [$pin getNet]
   connect $flop SI $after
   $pin disconnect
   touch $after
   $pin connect [[$flop findITerm QN] getNet]
-  lset ::chains $index [linsert $members [expr {$position + 1}] $flop]
-  puts "freeze: [$flop getName] follows [$best getName] in chain $index"
+  lset ::chains $index [linsert $members 0 $flop]
+  puts "freeze: [$flop getName] heads chain $index"
 }
 
 # Core flops go to the shortest core chains, and pclk flops to chain 8

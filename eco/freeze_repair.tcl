@@ -31,8 +31,12 @@ proc slack {side corner} {
 # A path belongs to the ECO when one of its pins is on a touched net
 proc eco_path {path} {
   foreach point [get_property $path points] {
-    set net [get_nets -quiet -of_objects [get_property $point pin]]
-    if {$net ne "" && [dict exists $::touched [get_full_name $net]]} {
+    set pin [get_property $point pin]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL" && [dict exists $::touched [get_full_name $net]]} {
       return 1
     }
   }
@@ -45,7 +49,8 @@ proc eco_misses {side margin} {
   foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 2000 \
       -endpoint_path_count 1 -sort_by_slack] {
     if {[eco_path $path]} {
-      lappend eco [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      set end [get_property [lindex [get_property $path points] end] pin]
+      lappend eco [list [get_full_name $end] [get_property $path slack]]
     } else {
       incr other
     }
@@ -128,10 +133,15 @@ for {set round 0} {$round < 4} {incr round} {
     set location [lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]]
     set micron [$block getDbUnitsPerMicron]
     set name freeze_hold[incr buffers]
-    lappend hold_names $name
     insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -load_pins $pin -buffer_name $name \
       -net_name ${name}_out -location [lmap value $location {expr {double($value) / $micron}}]
-    lappend new_nets ${name}_out [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+
+    # The buffer now drives the endpoint, whatever name the tool gave it
+    set output [get_nets -of_objects $pin]
+    set buffer [get_cells -of_objects [get_pins -of_objects $output -filter "direction == output"]]
+    lappend hold_names [get_full_name $buffer]
+    lappend new_nets [get_full_name $output] \
+      [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]]
     puts $report [format "  round %d: %s ahead of %s, %.1f ps short" $round $cell $endpoint $need]
   }
 }

@@ -45,6 +45,12 @@ if {[llength $nets] == 0} {
 # The editing step left the touched nets with new guides. Their wires are
 # removed, and the router fills in what is missing.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# On release 1.1's database the router stops with DRT-1231 (no access
+# point) on u_fetch.a_y[1500]_reg/D, far from every new cell, unless that
+# pin's net is routed again too.
+lappend nets [[[$block findInst {u_fetch.a_y\[1500\]_reg}] findITerm D] getNet]
+
 set destroyed 0
 foreach net $nets {
   set wire [$net getWire]
