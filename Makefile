@@ -511,6 +511,16 @@ $(FREEZE_DIR)/skew_groups.rpt: $(BUILD_DIR)/skew_groups.rpt
 	mkdir -p $(@D)
 	cp $< $@
 
+# The committed views of the ECO layout, copied from a build into
+# views/freeze, beside release 1.1's in views/
+FREEZE_RELEASE_VIEWS := $(subst $(VIEWS)/,$(FREEZE_DIR)/views/,$(RELEASE_VIEWS))
+
+.PHONY: freeze-release-views
+freeze-release-views:
+	for file in $(FREEZE_RELEASE_VIEWS); do test -s $$file || { echo "freeze-release-views: $$file missing"; exit 1; }; done
+	mkdir -p views/freeze
+	cp $(FREEZE_RELEASE_VIEWS) views/freeze/
+
 # The power run takes the patched bench, which expects ID version 02
 FREEZE_POWER := POWER_DIR=$(FREEZE_DIR)/power BENCH_DIR=$(ECO_BENCH) \
   NETLIST=$(FREEZE_DIR)/final.v ODB=$(FREEZE_DIR)/final.odb

@@ -22,6 +22,10 @@ run 26 (commit 052ee08, release 1.0), run 29 (commit 6820042, release
 crossings, four-state and floorplan checks again, so every row that names
 run 11 for one of them passes in run 31 too.
 
+Cases F1 to F6 concern the loop freeze that release 1.2 adds to release 1.1
+by an ECO. Their bench runs are those of the patched bench, and the release
+1.2 ECO run is the sign-off run of the ECO layout.
+
 .. csv-table:: Review findings
    :header-rows: 1
    :widths: 5, 35, 8, 27, 25
@@ -188,3 +192,44 @@ run 11 for one of them passes in run 31 too.
    ``apb_pslverr`` and changes nothing.","Bench ``test=reset_core``, an
    untaken commit across a core reset and a COMMIT written during a core
    reset (run 11)"
+   "F1","FREEZE is taken by the loop filter straight from the active set.
+   A commit that lands while spectra are in flight holds spectra accepted
+   before it, or lets a burst accepted after it update the loop, and a
+   spectrum can take its gains from one commit and its freeze from
+   another.","serious","FREEZE travels in the descriptor, coded in the
+   active set as KI = 31, a gain that COMMIT never accepts. A burst whose
+   beat 0 follows the commit's take is frozen, and no descriptor stage
+   gains a flop.","Bench ``test=apb`` (freeze and unfreeze commits in
+   traffic), ``test=review`` (a freeze commit taken at a beat 0),
+   ``test=random`` and ``test=model``, release 1.2 ECO run"
+   "F2","An APB reset alone clears the shadow FREEZE bit while the active set
+   stays frozen. CTRL[1] reads 0, the words repeat for good and software
+   cannot see why.","serious","STATUS[3] FREEZE gives the active bit in
+   the snapshot, like STATUS[0] ENABLE.","Bench ``test=reset_apb`` and
+   ``test=reset_core`` with FREEZE active, STATUS[3] read after each reset,
+   release 1.2 ECO run"
+   "F3","Release 1.1's final database is filled, so the new cells find no
+   free site beside their siblings.","serious","The ECO starts from the
+   routed database before fill, and the base flow's final stage fills
+   again.","Placement check of the ECO with every start cell in place, and
+   the sign-off equivalence of the ECO layout, release 1.2 ECO run"
+   "F4","A new core flop put into its sibling's chain can lengthen a chain
+   of 1,182 flops to 1,183 while chain 4 keeps 1,181, two flops apart
+   against the balance of one.","minor","Each core flop goes into the
+   shortest core chain at the time: ``u_loop.term_freeze_reg`` into chain
+   4 (1,182), then ``hold_freeze_reg`` into chain 0 (1,183).","Scan chain
+   report of the ECO, release 1.2 ECO run"
+   "F5","``integ`` and ``tp_phase`` load under one select, the ``term_valid``
+   tree that also gives ``tp_valid`` its D. Holding only ``integ`` lets the
+   word still follow the error, and a clock gate on ``tp_phase``
+   moves its 24 port registers against the port skew bound of 47.05
+   ps.","serious","Both registers are held by the shared select, now driven
+   from ``term_valid`` with ``term_freeze`` low and merged into their D
+   logic. ``tp_valid`` keeps ``term_valid``, and no gate is added.","Bench
+   ``test=review``, frozen runs at KP = 0 with a repeated word, ``test=model``
+   bit-exact against the patched model, and the sign-off equivalence of the
+   ECO layout, release 1.2 ECO run"
+   "F6","ID reads 0x7ED00104 on both releases, so software cannot tell
+   whether CTRL[1] holds the loop.","minor","ID.VERSION is 02 (ID
+   0x7ED00204 at four lanes).","Bench ``test=apb``, ID and CTRL read-back,
+   release 1.2 ECO run"

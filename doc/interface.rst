@@ -78,10 +78,10 @@ burst is delivered as one timing-phase word. A dropped burst gives no word and
 counts once in EVENTS (DROPPED). While the core is in reset all beats are
 ignored and nothing is counted.
 
-Each accepted burst takes the active configuration (START, SIZE, KP, KI) at its
-beat 0 and keeps it until its word is delivered. Clearing the enable bit stops
-new bursts only. A burst in progress is captured to its end, and the spectra in
-flight are delivered.
+Each accepted burst takes the active configuration (START, SIZE, KP, KI and
+FREEZE) at its beat 0 and keeps it until its word is delivered. Clearing the
+enable bit stops new bursts only. A burst in progress is captured to its end,
+and the spectra in flight are delivered.
 
 3 Timing-phase output
 =====================
@@ -92,6 +92,8 @@ it until the next ``tp_valid``. The word is the top 24 bits of the loop
 filter's 32-bit word, a two's complement fraction of one sample with a least
 significant bit of 2^-24 sample (Amblygonite-TED specification, section 2.8).
 Both outputs are 0 during and after a core reset until the first word.
+A frozen burst (section 5.5) gives its ``tp_valid`` at the same latency as
+any other, and its word repeats the previous one.
 
 Consecutive ``tp_valid`` pulses are at least 9 cycles apart. Throughput and
 latency are given in the Amblygonite-TED specification, section 4.
@@ -145,9 +147,10 @@ response has ``apb_prdata`` 0 and changes nothing.
 
 The wait of a COMMIT write comes before its checks. A COMMIT written while
 an earlier commit is pending waits for it and is then checked. The shadow set
-is legal when 1 <= SIZE <= 64, START + SIZE <= 128, KP <= 16 and KI <= 16.
-Shadow writes accept any value, and only COMMIT checks it. A write to a
-read-only register completes without error and has no effect.
+is legal when 1 <= SIZE <= 64, START + SIZE <= 128, KP <= 16 and KI <= 16,
+whatever FREEZE holds. Release 1.1 has the same check. Shadow writes accept
+any value, and only COMMIT checks it. A write to a read-only register
+completes without error and has no effect.
 
 The APB side sees a core reset through a two-flop synchronizer. It sees the
 core in reset from about two ``pclk`` cycles after the core's internal reset
@@ -169,8 +172,8 @@ APB reset. Unused bits read 0, and writes to them are ignored.
    =======  ===========  ==========  ==============  ====================================
    Address  Name         Access      Reset value     Content
    =======  ===========  ==========  ==============  ====================================
-   0x000    ID           RO          0x7ED001nn      Identification, nn = ``LANES``
-   0x004    CTRL         RW          0x00000000      Shadow enable bit
+   0x000    ID           RO          0x7ED002nn      Identification, nn = ``LANES``
+   0x004    CTRL         RW          0x00000000      Shadow enable and freeze bits
    0x008    WINDOW       RW          0x00400000      Shadow window
    0x00C    GAIN         RW          0x00000602      Shadow gains
    0x010    COMMIT       W, R        0x00000000      Commit the shadow set, pending bit
@@ -191,9 +194,10 @@ The fields of each register are given in the next table.
    Register  Bits     Field           Reset  Description
    ========  =======  ==============  =====  ===========================================
    ID        [31:16]  PART            7ED0   Block number
-   ID        [15:8]   VERSION         01     Version
+   ID        [15:8]   VERSION         02     Version
    ID        [7:0]    LANES           nn     Number of lanes
    CTRL      [0]      ENABLE          0      Enable bit of the shadow set
+   CTRL      [1]      FREEZE          0      Freeze bit of the shadow set
    WINDOW    [6:0]    START           0      Window start ``s``, 0 to 127
    WINDOW    [22:16]  SIZE            64     Window size ``W``, 1 to 64
    GAIN      [4:0]    KP              2      Proportional gain ``2^-KP``, 0 to 16
@@ -203,6 +207,7 @@ The fields of each register are given in the next table.
    STATUS    [0]      ENABLE          0      Active enable bit (snapshot)
    STATUS    [1]      CORE_RESET      0      Core reset seen, sticky, write 1 clears
    STATUS    [2]      COMMIT_PENDING  0      A commit is pending (live)
+   STATUS    [3]      FREEZE          0      Active freeze bit (snapshot)
    STATUS    [11:8]   RING_MAX        0      Ring high-water mark, 0 to 8 (snapshot)
    SPECTRA   [31:0]   SPECTRA         0      Delivered words, wrapping (snapshot)
    EVENTS    [15:0]   DROPPED         0      Dropped bursts, wrapping (snapshot)
@@ -211,8 +216,11 @@ The fields of each register are given in the next table.
    ========  =======  ==============  =====  ===========================================
 
 CTRL, WINDOW and GAIN read back the shadow set, not the active configuration.
-The active enable bit is read in STATUS. The counters behind SPECTRA, EVENTS
-and RING_MAX count from the last core reset.
+The active enable and freeze bits are read in STATUS. The counters behind
+SPECTRA, EVENTS and RING_MAX count from the last core reset.
+
+ID reads 0x7ED00204 at four lanes. Release 1.1 has VERSION 01 (ID 0x7ED00104
+at four lanes) and no FREEZE field, and its CTRL[1] and STATUS[3] read 0.
 
 5.3 Commit
 ----------
@@ -222,25 +230,51 @@ completes at once and leaves COMMIT_PENDING at 1 until the core has taken the
 commit and the handshake has returned to idle, a few ``pclk`` cycles. The core
 takes the commit whether or not spectra arrive, and the new configuration
 applies from the next burst whose beat 0 follows it. Spectra already accepted
-keep the configuration that they took. A commit written while the core is
-running is taken within a few core cycles of the request.
+keep the configuration that they took. FREEZE is committed with the rest of
+the set, so a freeze or its release also applies from the next burst whose
+beat 0 follows the commit. A commit written while the core is running is
+taken within a few core cycles of the request.
 
 5.4 Snapshot
 ------------
 
-A read of STATUS takes a snapshot. The core copies the active enable bit,
-RING_MAX, the delivered-word count, both event counts and the last ``tp_phase``
-in one core cycle, and the read completes with that snapshot. SPECTRA, EVENTS
-and PHASE then read the same snapshot until the next STATUS read. The fields of
-one snapshot are therefore coherent. PHASE is the word of the SPECTRA-th
-delivery. CORE_RESET and COMMIT_PENDING in STATUS are live values of the
-``pclk`` domain, not part of the snapshot. A core reset leaves the snapshot
-unchanged, and an APB reset clears it.
+A read of STATUS takes a snapshot. The core copies the active enable and
+freeze bits, RING_MAX, the delivered-word count, both event counts and the
+last ``tp_phase`` in one core cycle, and the read completes with that
+snapshot. SPECTRA, EVENTS and PHASE then read the same snapshot until the next
+STATUS read. The fields of one snapshot are therefore coherent. PHASE is the
+word of the SPECTRA-th delivery. CORE_RESET and COMMIT_PENDING in STATUS are
+live values of the ``pclk`` domain, not part of the snapshot. A core reset
+leaves the snapshot unchanged, and an APB reset clears it.
 
 CORE_RESET is set in each ``pclk`` cycle in which the APB side, out of reset,
 sees the core in reset. A write of 1 to bit 1 clears it, unless it is set again
 in the same cycle. After a power-up in which ``rst_n`` rises after ``presetn``,
 CORE_RESET therefore reads 1.
+
+5.5 Loop freeze
+---------------
+
+The host freezes the timing loop while the chromatic-dispersion stage
+re-acquires after a change of its dispersion estimate. The spectra of that
+interval are valid bursts with a wrong timing tone, and the interpolator must
+keep its last timing phase. The host writes CTRL with ENABLE and FREEZE at 1
+(0x3) and commits, and once the stage has settled it writes CTRL with FREEZE
+at 0 (0x1) and commits again.
+
+Every burst accepted while the loop is frozen still gives exactly one word at
+the usual latency, and the word repeats the previous one, because the
+integrator and ``tp_phase`` keep their values. SPECTRA counts these words and
+PHASE reads them. DROPPED, ZERO_DET and RING_MAX do not depend on the freeze.
+The first burst after the release computes its word from the held integrator
+(Amblygonite-TED specification, section 2.8).
+
+CTRL[1] reads the shadow bit and STATUS[3] the active one. The two can differ
+between a CTRL write and its commit, and after a reset of one domain alone
+(section 8).
+
+Release 1.1 has no FREEZE bit. Its host can only clear ENABLE, which also
+stops the words that the interpolator expects once per spectrum.
 
 6 Resets
 ========
@@ -257,7 +291,8 @@ reset the spectrum bus is ignored and ``tp_valid`` is low from the fourth
 ``clk`` edge after ``rst_n`` falls, when the synchronized reset reaches the
 flops. In the three edges before it a word in flight may still be delivered,
 and at power-up ``tp_valid`` is undefined there. After it bursts are
-accepted only after a commit sets the enable bit. During an APB reset
+accepted only after a commit sets the enable bit. A core reset ends a freeze,
+and an APB reset alone does not (section 8). During an APB reset
 ``apb_pready`` is low, and a transfer begun in the first cycle after
 ``presetn`` rises waits until the internal reset ends and then completes
 normally.
@@ -304,7 +339,7 @@ two requests can meet on one address or resource.
    * - Commit at the same edge as ``sp_first``
      - The burst is judged and takes its configuration from the configuration
        active before the commit. The commit applies from the next burst, the
-       enable bit included.
+       enable and freeze bits included.
    * - Commit against a core reset
      - A commit that the core has not taken stays pending and is applied
        after the core reset. A commit taken before the reset is cleared with
@@ -319,6 +354,22 @@ two requests can meet on one address or resource.
      - A commit that the core has not taken is dropped. One that it has taken
        stays applied. Which one happens near the reset edge is free. The
        shadow set returns to its reset values in both cases.
+   * - Freeze commit against spectra in flight
+     - Bursts accepted before the commit's take update the loop. The first
+       burst whose beat 0 follows the take is frozen, and so is every later
+       one until a commit with FREEZE 0 is taken. A release works the same
+       way. No spectrum is split between the two states.
+   * - APB reset with the loop frozen
+     - The shadow FREEZE bit returns to 0, and CTRL[1] reads 0, but the active
+       configuration stays frozen and every word repeats. STATUS[3] reads 1,
+       since each STATUS read takes a new snapshot. To release the loop the
+       whole shadow set must be written again before the COMMIT, because the
+       APB reset has returned it to its reset values, ENABLE 0 included.
+   * - Core reset with the loop frozen
+     - The active configuration returns to its reset values, unfrozen, and
+       STATUS[3] reads 0. The shadow FREEZE bit keeps its value. A freeze
+       commit still pending at the reset is applied after it, and the loop
+       is then frozen again.
    * - Snapshot against a STATUS read
      - Each STATUS read takes a new snapshot and waits for it. A STATUS
        read that starts while an earlier snapshot handshake is still

@@ -11,7 +11,9 @@ stage, forms the 2x2 cross-polarization correlation matrix over a band-edge
 window, takes the phase of its determinant and closes a proportional-integral
 loop. Once per spectrum it sends a 24-bit timing-phase word to the
 interpolator ahead of the equalizer. The determinant phase is the timing tone,
-which polarization rotation and differential group delay cannot fade.
+which polarization rotation and differential group delay cannot fade. While
+the chromatic-dispersion stage re-acquires, the host can freeze the loop, and
+the block then repeats its last word once per spectrum.
 
 The block is an ASAP7 hard macro named ``ted`` (top module ``ted``) with a
 core clock of 1.0625 GHz (941 ps). It holds about 50,000 placed cells and four
@@ -225,6 +227,24 @@ updates the loop, with ``e = 0``, and still gives ``tp_valid``. The sign makes
 the loop a negative feedback loop, which the model's closed-loop test shows by
 locking from an offset.
 
+A frozen spectrum (section 3) leaves ``integ`` and ``tp_phase`` unchanged. It
+still gives exactly one ``tp_valid`` at the usual latency, and its word
+repeats the previous one. It is counted in SPECTRA, and PHASE reads the
+repeated word. ZERO_DET, DROPPED and RING_MAX do not depend on the freeze.
+The first spectrum that is not frozen computes its word from the held
+integrator, as above.
+
+In the loop filter the frozen code of the descriptor (KI = 31) is registered
+in ``term_freeze`` beside the zero flag ``term_zero``. One select,
+``term_valid`` and not ``term_freeze``, loads both ``integ`` and
+``tp_phase``, while ``tp_valid`` and ``zero_det`` still follow
+``term_valid``. The select is merged into the D logic of both registers and
+adds no clock gate. A gate on
+``tp_phase`` would move its 24 port registers in the tree, against the port
+skew bound of 47.05 ps (section 8.6).
+
+Release 1.1 has no freeze, and every delivered spectrum updates the loop.
+
 3 Framing and configuration
 ===========================
 
@@ -234,18 +254,33 @@ cycles with ``sp_valid`` high and ``sp_first`` low. A burst that is cut
 (``sp_valid`` low before beat 15) or restarted (``sp_first`` high in beats 1
 to 15) is dropped whole and counted. The interface gives the full rules.
 
-Each accepted burst latches the active configuration (start, size, KP, KI) into
-a descriptor at its ``sp_first`` edge. The descriptor travels with the spectrum
-through the ring, fetch, lanes, accumulators and loop filter. A commit
-therefore never splits a spectrum. A commit taken at the same edge as
+Each accepted burst latches the active configuration (start, size, KP, KI and
+freeze) into a descriptor at its ``sp_first`` edge. The descriptor travels with
+the spectrum through the ring, fetch, lanes, accumulators and loop filter. A
+commit therefore never splits a spectrum. A commit taken at the same edge as
 ``sp_first`` applies from the next burst. The model applies one configuration
 per spectrum, the one active at its ``sp_first``.
 
 The configuration is written into shadow registers in the ``pclk`` domain and
 committed to the active configuration in the core (section 7). The reset values
-of both are enable 0, start 0, size 64, KP 2 and KI 6. Clearing the enable bit
-stops new bursts only. An accepted burst and the spectra in flight are
-completed and delivered.
+of both are enable 0, freeze 0, start 0, size 64, KP 2 and KI 6. Clearing the
+enable bit stops new bursts only. An accepted burst and the spectra in flight
+are completed and delivered.
+
+The freeze bit holds the timing loop while the chromatic-dispersion stage
+re-acquires after a change of its dispersion estimate. Its spectra in that
+interval are valid bursts with a wrong timing tone. They are accepted as
+usual, and each gives a word that repeats the held phase (section 2.8), so
+the interpolator still receives one word per spectrum. A burst whose beat 0
+follows the commit's take is frozen, and the bursts before it are not.
+
+The descriptor has no separate freeze flop. The active configuration codes a
+frozen set as KI = 31, a gain that a commit never accepts, and the loop
+filter reads a descriptor with KI = 31 as frozen. The shadow set keeps its
+own KI, which the next commit with freeze 0 makes active again.
+
+Release 1.1 has no freeze bit. Its host can only clear the enable bit, which
+also stops the words that the interpolator expects once per spectrum.
 
 4 Pipeline, latency and throughput
 ==================================
@@ -498,7 +533,8 @@ The next table gives what a reset of one domain alone does.
    Datapath, ring, fetch         Cleared                      Unchanged
    Integrator, ``tp_*``          Cleared to 0                 Unchanged
    Counters, RING_MAX            Cleared to 0                 Unchanged
-   Active configuration          Reset values (enable 0)      Unchanged
+   Active configuration          Reset values (enable 0,      Unchanged
+                                 not frozen)
    Shadow registers              Unchanged                    Reset values
    Pending commit                Kept, requested again        Dropped if untaken
    CORE_RESET                    Set                          Cleared
@@ -511,6 +547,12 @@ transfer while the logic behind it is in reset. During a core reset ``sp_*`` is
 ignored and ``tp_valid`` is low, and while the APB domain is in reset no APB
 transfer completes. Section 7 gives the APB outcomes while the core is in
 reset.
+
+A core reset also ends a freeze, since the active KI returns to 6. An APB
+reset alone clears the shadow freeze bit but leaves a frozen active
+configuration frozen. CTRL then reads freeze 0 while every word repeats, and
+software finds the frozen loop in the active freeze bit of STATUS, which the
+snapshot carries (section 7.3). Release 1.1 has no freeze bit.
 
 7 Clock-domain crossings
 ========================
@@ -531,10 +573,10 @@ handshake holds them still.
    ==========================  ===============  ============================
    Commit request              pclk to clk      synchronizer
    Commit acknowledge          clk to pclk      synchronizer
-   Shadow registers (25 bits)  pclk to clk      commit request
+   Shadow registers (26 bits)  pclk to clk      commit request
    Snapshot request            pclk to clk      synchronizer
    Snapshot acknowledge        clk to pclk      synchronizer
-   Holding register (93 bits)  clk to pclk      snapshot acknowledge
+   Holding register (94 bits)  clk to pclk      snapshot acknowledge
    APB reset state             pclk to clk      synchronizer
    Core reset state            clk to pclk      synchronizer
    ==========================  ===============  ============================
@@ -543,6 +585,12 @@ The constraints declare the clocks asynchronous and bound each crossing path
 by a data-path maximum delay of one core period (941 ps). Data therefore
 settle well before the far side can see the request or acknowledge, which
 takes at least two edges of the far clock.
+
+The freeze bits cross in the existing structures. ``shadow_freeze`` reaches
+the active KI under the commit request with the other ``shadow_*`` registers,
+and ``hold_freeze`` reaches ``u_apb.copy_freeze`` under the snapshot
+acknowledge with the rest of the holding register. Release 1.1 crosses 25
+shadow bits and 93 holding bits.
 
 7.2 Commit
 ----------
@@ -557,6 +605,12 @@ CTRL, WINDOW, GAIN and COMMIT wait (``apb_pready`` low) while a commit is
 pending. The shadow values are therefore stable whenever the core samples them.
 The handshake ends and the active configuration run on the free clock, so a
 commit is taken on a dark line.
+
+The freeze bit is committed with the rest of the shadow set. When the shadow
+freeze bit is 1, the commit loads 31 into the active KI in place of the
+shadow KI, and when it is 0 the shadow KI is loaded as in release 1.1. The
+legality check of a COMMIT is that of release 1.1. It still judges the shadow
+KI, whatever the freeze bit holds.
 
 A commit that the core has not taken when it is reset stays pending. The APB
 side drops its request while it sees the core in reset, and raises it again
@@ -579,6 +633,10 @@ snapshot, and the fields of one snapshot are coherent. A read of any core
 register while the APB side sees the core in reset, or a STATUS read still
 waiting when a core reset arrives, completes with ``apb_pslverr`` and read data
 0.
+
+The snapshot's freeze bit (``hold_freeze``) is decoded from the active KI
+(KI = 31) when the snapshot is taken. Release 1.1 has no freeze bit in the
+snapshot.
 
 7.4 Reset crossings
 -------------------
@@ -841,6 +899,29 @@ its short, lightly loaded connection to the second stage, which gives the
 synchronizer its resolution time. The scan ports are declared in the RTL, with
 ``scan_out`` tied low and ``scan_in`` unread until stitching. A scan shift
 simulation through all nine chains checks the stitched netlist.
+
+Release 1.2 adds four flops to the chains of release 1.1 without stitching
+them again. Each core flop heads the shortest core chain at the time, so that the core
+chains stay within one flop of each other, and both ``pclk`` flops head chain
+8. A new flop stands between the ``scan_in`` buffer and the first flop, so no
+functional net takes a scan load. Inserted after its nearest member instead,
+``hold_freeze_reg`` loaded ``u_det.ad_low[4]_reg`` and cost 11.1 ps of setup
+on ``u_det.first_im``. The next table gives the chain
+lengths of both releases.
+
+.. table:: Scan chain lengths
+
+   ==========  ====================  ===========  ==============================
+   Chains      Release 1.1 (run 31)  Release 1.2  Flops added
+   ==========  ====================  ===========  ==============================
+   0           1,182                 1,183        ``hold_freeze_reg``
+   1 to 3      1,182                 1,182
+   4           1,181                 1,182        ``u_loop.term_freeze_reg``
+   5 to 7      1,182                 1,182
+   8           137                   139          ``shadow_freeze_reg``,
+                                                  ``u_apb.copy_freeze_reg``
+   **Total**   **9,592**             **9,596**
+   ==========  ====================  ===========  ==============================
 
 10 Floorplan
 ============
@@ -1246,3 +1327,53 @@ or a failing test, named in its commit. One change has been made since. Each
 accumulator entry has its own generate block, so that its registers keep
 their names through synthesis (commit 917bd59, for the rtl check of run
 10, which matched the registers of its unpacked arrays to the wrong bits).
+
+Release 1.2 leaves the RTL of the tree as it is. Its loop freeze is a patch,
+applied to a copy (section 15).
+
+15 Loop freeze ECO
+==================
+
+Release 1.2 is release 1.1's routed database with the loop freeze added by a
+scripted functional ECO. The RTL and scripts of release 1.1 are kept. The
+changes to the RTL, the model and the bench are patches, which are applied to
+a copy, and the synthesis of the copy is the reference for the equivalence
+check of the ECO layout.
+
+The ECO script starts from release 1.1's routed database before fill, edits
+its netlist and adds the cells of the next table.
+
+.. table:: Cells added by the ECO
+
+   ============================  ======  ===================================================
+   Cells                         Count   Function
+   ============================  ======  ===================================================
+   ``SDFHx1_ASAP7_75t_L``        4       ``shadow_freeze_reg``, ``u_apb.copy_freeze_reg``,
+                                         ``hold_freeze_reg``, ``u_loop.term_freeze_reg``
+   AND2                          5       Commit loads of the active KI, forced to 31
+   NOR5                          2       KI = 31 decoders, one for the snapshot and one
+                                         for the loop filter
+   Inverter and NAND2            2       Integrator and phase select from ``term_valid``
+                                         and not ``term_freeze``
+   Copies of the ENABLE logic    5       Write of CTRL[1] and the snapshot copy
+   Read data gates               9       CTRL[1], STATUS[3] and VERSION 02 on APB read
+                                         data bits 1, 3, 8 and 9
+   **Total**                     **27**
+   ============================  ======  ===================================================
+
+Each new flop has the cell of its sibling (``shadow_enable_reg``,
+``u_apb.copy_enable_reg``, ``hold_enable_reg`` and ``u_loop.term_zero_reg``)
+and sits on the sibling's leaf clock net and scan enable, and no clock buffer
+or gate is added. The select gates drive the buffer tree that loads ``integ``
+and ``tp_phase``, and ``tp_valid`` keeps ``term_valid`` (section 2.8).
+
+The new cells are placed in free sites beside their siblings, with every cell
+of the start left where it is, while the global router follows the edits and
+gives the 70 touched nets their guides. Those nets are routed again, with
+the net of ``u_fetch.a_y[1500]_reg/D``, on which the router otherwise stops
+without an access point. Hold repair on the ECO's paths adds a buffer ahead
+of ``hold_freeze_reg/D`` and of ``u_loop.term_freeze_reg/D``, and their nets
+are routed. The base flow's final stage then fills, writes the views and
+extracts the parasitics, as for release 1.1. Section 9 gives the new chain
+lengths. In run 33 the ECO layout has 64,578 placed cells, 29 more than
+release 1.1, and the router gave new wires to 92 nets.

@@ -24,12 +24,12 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["shadow_freeze_reg", "u_apb.copy_freeze_reg", "hold_freeze_reg", "u_loop.term_freeze_reg"]
 reason = "the four freeze flops are new sinks of existing leaf clock nets"
 
-# Bounds from the ECO plan. The edits add 27 cells of 246 sites in all,
-# and hold repair may add 10 buffers. The final stage fills again, so a
-# filler can be removed from every site that a new cell takes (246, and 10
-# sites a buffer) and added back at both ends of each new cell (2 x 37).
-# The router gives every signal net new wires, as the base flow's ECO
-# stage does: 65,263 nets of release 1.1 and 37 new ones.
+# Bounds from the ECO plan, set before the first sign-off run. The edits
+# add 27 cells of 246 sites in all, and hold repair may add 10 buffers.
+# The final stage fills again, so a filler can be removed from every site
+# that a new cell takes (246, and 10 sites a buffer) and added back at both
+# ends of each new cell (2 x 37). The plan then routed every signal net
+# again: 65,263 nets of release 1.1 and 37 new ones.
 [[goal]]
 figure = "cells_added"
 max    = 111.0

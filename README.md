@@ -62,6 +62,22 @@ either, because its case read two variables that only the target check's
 own session sets. Commit 5e86b89 closed the spread (run 27) and commit
 6820042 the fault entry.
 
+Release 1.2, the loop freeze (CTRL[1] FREEZE, STATUS[3] FREEZE, ID
+version 02), is a functional ECO on release 1.1's routed database and is
+not released yet. The RTL, model and bench changes are patches in `eco/`,
+applied to a copy in `build/eco`, and `eco/freeze_*.tcl` edit, place,
+route and repair the database of release 1.1 into `build/freeze`.
+Run 33 ([runs/33_loop_freeze_eco.rst](runs/33_loop_freeze_eco.rst)), in
+the working tree of commit bbd9987 on run 31's stage databases, built the
+ECO layout: 27 cells and 2 hold buffers added (64,578 placed cells), no
+start cell moved, 92 nets rerouted. Its sign-off on
+`signoff/ted_freeze.toml` with `--record` gave **`SIGNOFF PASS`** with 31
+checks passed, with equivalence against the patched copy's synthesis, `frozen`
+7 of 7 and `rebuilt` 9 of 9 on the committed views in `views/freeze`,
+setup +10.4 ps at SS, hold +8.1 ps at FF, port skew 25.4 ps, and the
+project's checks on the ECO layout all passed. Release 1.2 still needs
+its clean `make signoff RECORD=--record` and `--release` run.
+
 Hand-off files, all built by `make views` into `build/ted/views/`:
 
 | File | Content | Committed |
@@ -78,6 +94,9 @@ beside run 29's, and the integration notes
 ([doc/integration.rst](doc/integration.rst)) give run 31's.
 
 Open:
+- Release 1.2 (loop freeze ECO): the release run from a clean clone and
+  the `--release` run of `signoff/ted_freeze.toml`, then its release
+  notes, hand-off views and integration figures.
 - The placed count: 64,549 against the 60,000 that release 1.1 aimed at.
   The largest groups left are the synthesized cells (51,577), the repair
   after placement (3,859, most of it on the capture data, which runs from
@@ -93,6 +112,22 @@ Open:
   reach 60,000 without the RTL or the floorplan.
 
 ## Known weaknesses
+
+- Loop freeze ECO: the patched bench cannot see the cycle at which a
+  commit is taken, so the beat-0 sweep allows either outcome within 2
+  cycles of the measured take, and repeated frozen words are matched to
+  spectra by latency alone where commits toggle ENABLE. The patched bench
+  splits its run dispatch into one process a run to keep its build short.
+- Routing on release 1.1's database stops with DRT-1231 on
+  `u_fetch.a_y[1500]_reg/D` unless that pin's net is routed again too;
+  the cause inside the router was not found.
+- Two makes started at once in one tree race on the stamps of the base
+  stages, and a killed make deletes a stamp, which starts the base flow
+  again. Run one make at a time in a build folder.
+- The base flow's ECO stage reports a WNS of -973.0 ps after its hold
+  swaps in run 31. It is the incremental worst slack that OpenSTA keeps
+  after `swapMaster`, not a path (run 33 record, section 5), and the
+  stage is frozen with release 1.1.
 
 - Four mutants survive the bench (28 of 30 and 18 of 20 caught, both bars
   met). The reset of the loop filter's zero-determinant flag changes no output,
@@ -202,13 +237,15 @@ The whole sign-off run on run 31 gave the next verdicts.
 | `constraints/` | SDC for modes `func` and `shift` (and the flow's own mode) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configuration, locked limits, pending items |
+| `eco/` | Loop freeze ECO: RTL, bench and model patches, the copy's design file, the ECO scripts |
+| `views/` | Committed hand-off views of release 1.1, and of the ECO layout in `views/freeze` |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table, run records and the layout picture |
 
 ## Tools
 
 The project needs the installed tools Yosys (with `read_slang`), OpenROAD,
-OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the ASAP7
+OpenSTA, Verilator, Icarus Verilog, KLayout, `patch`, Python 3 with NumPy, the ASAP7
 platform under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which
 is the project's sign-off. Only `SIGNOFF PASS` from `signoff run
 signoff/ted.toml` signs the block off.
@@ -232,7 +269,7 @@ Other targets:
 | `make global-route`, `route`, `eco`, `final`, `gds` | Routing, the ECO on the routed database, fill and final views, the GDS stream |
 | `make views` | Hand-off views under `build/ted/views`: Liberty for each mode at SS, TT and FF (one corner a session, no driving cells), the abstract LEF, the hand-off SDC of each mode, the netlists with and without supply pins, the SPEF and the GDS |
 | `make check-views` | The Liberty models against flat timing at SS and FF in both modes, the LEF against the final database; with a `-fault` case that must fail |
-| `make signoff` | Builds the GDS and views, then runs the whole sign-off and the project's checks on the final layout |
+| `make signoff` | Builds the GDS and views of release 1.1 and of the ECO, then runs both sign-off configurations and the project's checks on both layouts |
 | `make release-views` | Copies the Liberty models, the LEF and the hand-off SDC of a build into `views/` |
 | `make release-manifest` | Size and SHA-256 of every hand-off file of a build (`build/ted/views/manifest.txt`) |
 | `make power-report RUN=N` | The power report of a build (`build/ted/power_report.rst`, committed as `doc/power.rst`); with `BEFORE=DIR BEFORE_RUN=M` it adds a table against an earlier run's build |
@@ -241,7 +278,11 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-scan-shift`, `check-targets`, `check-power` | Scan shift simulation, gating, SLVT and clock tree targets, idle and tracking power ratios; each with a `-fault` case that must fail |
-| `make ci` | Model tests, lock, design, bench, coverage and mutant checks, four-state run, flow through placement, early sign-off, floorplan check, each check with its fault case |
+| `make ci` | Model tests, lock, design, bench, coverage and mutant checks, four-state run, flow through placement, early sign-off, floorplan check, each check with its fault case; the patched copy's model tests and the ECO configuration's lock, design and bench |
+| `make eco-copy`, `eco-synth` | The patched copy in `build/eco` and its synthesis |
+| `make freeze`, `freeze-views` | The ECO layout in `build/freeze` from release 1.1's routed database, and its views |
+| `make freeze-signoff` | The project's checks on the ECO layout and `signoff run signoff/ted_freeze.toml` |
+| `make freeze-release-views` | Copies the ECO build's Liberty models, LEF and SDC into `views/freeze` |
 | `bash tests/fetch_schedule/run.sh` | Cycle simulation of the read schedule |
 | `bash tests/back/run.sh`, `bash tests/ctrl/run.sh` | Unit benches |
 | `bash tests/four_state/run.sh` | Four-state power-up run in Icarus |
