@@ -85,6 +85,16 @@ of branches), mutants (28 of 30 and 18 of 20, the same four survivors as
 release 1.1), crossings, slack at every corner in both modes, clocks,
 electrical, DRC, LVS and IR drop are among the 31.
 
+``signoff run signoff/ted_freeze.toml --release`` on the same build, with
+its own output folder, then gave the next verdict, with ``faults`` 5 of 5
+(the ECO's scan shift, four-state, power, target and view checks each fail
+on their planted fault) and ``record`` 29 of 29 against the rows of the
+run before.
+
+::
+
+   SIGNOFF PASS ted_freeze: 32 passed; not applicable: antenna, levels
+
 ``frozen`` passed 7 of 7 against release 1.1's ``final.odb`` (ports,
 pins, pin order, outline, clock tree and placement), with the four new
 flops as the allowed changes of the clock tree. Its figures against the
@@ -171,9 +181,8 @@ next base release.
 - Release 1.2 is not made. Its run is ``make signoff RECORD=--record``
   from a clean clone, then ``signoff run signoff/ted_freeze.toml
   --release``.
-- ``--release`` was not run on the ECO configuration.
-- The ECO configuration's ``record`` check has only run 33's row to
-  compare against.
+- The ``--release`` pass of run 33 is on a build made stage by stage in
+  a working tree, not on a clean clone, so it does not make release 1.2.
 - The base flow's rules collide with the ECO's in the sub-make that builds
   the ECO views (make warns of overriding recipes for three targets).
 - Two makes started at once in one tree race on the stamps of the base

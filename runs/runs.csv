@@ -21,4 +21,4 @@ run,commit,stage,lanes,synth_cells,placed_cells,utilization_pct,wns_ps,tns_ps,ho
 27_nested_gates,5e86b89,final,4,51602,70719,,4.7,0.0,8.7,0,0,10433.7,20.2,pad pass takes gates with gates below them from the root down; balanced spread 63.4 ps at SS (target met); sign-off FAIL on rebuilt only (views of run 26 committed); view check fails apb_prdata[7] model 4.15 ps early (fixed at 6a3c894 by folding the port wire capacitance); wns and hold from sign-off at SS and FF; drc is the router marker count
 29_release_1_0_1,6820042,final,4,51602,70719,61.6,4.7,0.0,8.7,0,0,10433.7,20.2,release 1.0.1: make signoff from a clean clone of 6820042 (target fault entry plants its fault); every stage database equal to run 27; sign-off PASS with 30 checks and rebuilt 9 of 9; make signoff 13 passed 0 failed; --release PASS with 31 checks (faults 6 of 6); wns and hold from sign-off at SS and FF; drc is the router marker count
 31_release_1_1,54c3c69,final,4,51602,64549,60.7,10.4,0.0,8.2,0,0,10193.2,23.8,release 1.1: make signoff from a clean clone of 54c3c69 (placer repair virtual; hold margins sized from run 27); every stage database equal to trial ABC of run 30; sign-off PASS with 30 checks and rebuilt 9 of 9; make signoff 13 passed 0 failed; wns and hold from sign-off at SS and FF; drc is the router marker count
-33_loop_freeze_eco,bbd9987,final,4,51395,64578,60.7,10.4,0.0,8.1,0,0,10196.9,23.8,loop freeze ECO on run 31's routed database in the working tree of bbd9987: 27 cells and 2 hold buffers added; no start cell moved; 92 nets rerouted; ECO sign-off PASS with 31 checks (--record; rebuilt 9 of 9 on views/freeze); project checks on the ECO layout pass; not a release run; wns and hold from sign-off at SS and FF; drc is the router marker count
+33_loop_freeze_eco,bbd9987,final,4,51395,64578,60.7,10.4,0.0,8.1,0,0,10196.9,23.8,loop freeze ECO on run 31's routed database in the working tree of bbd9987: 27 cells and 2 hold buffers added; no start cell moved; 92 nets rerouted; ECO sign-off PASS with 31 checks (--record; rebuilt 9 of 9 on views/freeze); project checks on the ECO layout pass; --release PASS with 32 checks (faults 5 of 5, record 29 of 29); not a release run; wns and hold from sign-off at SS and FF; drc is the router marker count

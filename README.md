@@ -75,8 +75,10 @@ start cell moved, 92 nets rerouted. Its sign-off on
 checks passed, with equivalence against the patched copy's synthesis, `frozen`
 7 of 7 and `rebuilt` 9 of 9 on the committed views in `views/freeze`,
 setup +10.4 ps at SS, hold +8.1 ps at FF, port skew 25.4 ps, and the
-project's checks on the ECO layout all passed. Release 1.2 still needs
-its clean `make signoff RECORD=--record` and `--release` run.
+project's checks on the ECO layout all passed. `--release` on the same
+build gave **`SIGNOFF PASS`** with 32 checks (`faults` 5 of 5, `record`
+29 of 29). Release 1.2 still needs its clean `make signoff
+RECORD=--record` from a fresh clone and a `--release` run on that build.
 
 Hand-off files, all built by `make views` into `build/ted/views/`:
 
