@@ -258,8 +258,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 17 min 14 s at commit ea3e2c8
-(`ci: 8 passed, 0 failed`). Placement takes longer there since commit
+A clean clone with an empty HOME ran it in 20 min 16 s at commit 6aa5fdf
+(`ci: 10 passed, 0 failed`), with the patched copy's model tests and the
+ECO configuration's lock, design and bench. Placement takes longer there since commit
 460f677, because the repair after placement does the buffering that the
 placer kept before.
 
