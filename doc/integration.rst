@@ -14,14 +14,20 @@ runs on a core clock of 941 ps (``clk``) and an APB clock of 10 ns
 (``pclk``). ``LANES`` is 4 in the hardened block, and software reads it from
 the ID register.
 
-The measured figures of this note come from run 31, a clean build of commit
-54c3c69 from an empty build folder, and from its routed layout, extracted
-parasitics, sign-off and hand-off views. Run 31 is the release 1.1 run. It
-placed 64,549 cells, against 70,719 in release 1.0.1 (run 29), so its
-placement and clock trees differ from those of release 1.0.1. Its final
-database equals that of trial ABC of run 30 byte for byte. The abstract is
-that of release 1.0.1 byte for byte, so the pins, keep-outs and strap ends
-are unchanged.
+This note describes release 1.2, whose loop freeze was added as an ECO on
+release 1.1's routed database. The ECO keeps release 1.1's outline, pins,
+supply grid, clock tree and every placed cell, and adds 27 cells and 2 hold
+buffers (64,578 placed cells). Its abstract is that of releases 1.1 and
+1.0.1 byte for byte, so the pins, keep-outs and strap ends are unchanged.
+Software sees ID.VERSION 02, CTRL[1] FREEZE and STATUS[3] FREEZE
+(Amblygonite-TED interface, section 5).
+
+The measured figures of this note come from run 34, the release 1.2 run,
+a clean build of commit e4b1df7 from an empty build folder, and from the
+routed ECO layout, its extracted parasitics, sign-off and hand-off views.
+Run 34 rebuilt release 1.1 first, and its views and netlists of release
+1.1 equal those of run 31 byte for byte. Where a figure of release 1.1
+(run 31) differs, the text gives it beside that of release 1.2.
 
 The outline is 141.156 um wide and 197.64 um high, a rectangle with height
 1.4 times width (Amblygonite-TED specification, section 10.1), with its
@@ -38,7 +44,7 @@ the abstract, grouped by bus and edge. Positions are pin centres along the
 edge, measured from the south-west corner, so they are y on the west and
 east edges and x on the south edge.
 
-.. table:: Signal pins, run 31
+.. table:: Signal pins, run 34
 
    ================================================  ====  =====  =====  ====  =========  =========
    Ports                                             Dir.  Edge   Layer  Pins  From (um)  To (um)
@@ -102,7 +108,7 @@ The block takes two clocks at its ports, asynchronous to each other, and has
 a clock tree behind each. The next table gives their periods in each mode and
 the input capacitance of the clock pin in the Liberty models.
 
-.. table:: Clocks at the boundary, run 31
+.. table:: Clocks at the boundary, run 34
 
    ========  ===================  =========  =======================  ====================
    Clock     ``func``             ``shift``  Pin capacitance, SS, FF  Source
@@ -126,35 +132,37 @@ parasitics. Each arrival is midway between the early and the late arrival.
 SS is 0.63 V and 100 C, and FF is 0.77 V and 0 C. The mean is the figure
 that the port budgets count from (section 3).
 
-.. table:: Register clock arrival, run 31
+.. table:: Register clock arrival, run 34
 
    ========  ======  =========  ==========  =========  ==========  =========
    Clock     Corner  Registers  Earliest    Mean       Latest      Spread
    ========  ======  =========  ==========  =========  ==========  =========
-   ``clk``   SS      9,455      393.7 ps    434.4 ps   459.9 ps    66.2 ps
-   ``clk``   FF      9,455      229.7 ps    254.8 ps   273.8 ps    44.2 ps
-   ``pclk``  SS      137        142.4 ps    150.5 ps   153.4 ps    11.0 ps
-   ``pclk``  FF      137        83.4 ps     88.3 ps    90.3 ps     6.9 ps
+   ``clk``   SS      9,457      393.7 ps    434.5 ps   459.9 ps    66.2 ps
+   ``clk``   FF      9,457      229.7 ps    254.8 ps   273.8 ps    44.1 ps
+   ``pclk``  SS      139        142.8 ps    150.6 ps   153.5 ps    10.7 ps
+   ``pclk``  FF      139        83.6 ps     88.3 ps    90.4 ps     6.8 ps
    ========  ======  =========  ==========  =========  ==========  =========
 
 Sign-off gives the same means at SS and FF, and 319.6 ps (``clk``) and
 110.7 ps (``pclk``) at TT (0.70 V, 25 C). The clock stage moved one gate for
 useful skew, the fetch lane gate ``u_fetch.u_lane_gate.u_icg``, which is
 planned 25.1 ps ahead of the balanced mean (Amblygonite-TED specification,
-sections 8.5 and 8.6). Its 266 registers arrive 35.1 ps ahead of it, 10.0 ps
+sections 8.5 and 8.6). Its 266 registers arrive 35.2 ps ahead of it, 10.1 ps
 off their planned offset and within the 20 ps allowed. The earliest of them
-arrive 12.8 ps before the earliest register of the balanced group, so the
+arrive 12.9 ps before the earliest register of the balanced group, so the
 spread of ``clk`` (66.2 ps at SS) is wider than that of either group. The
-balanced group spreads over 53.4 ps at SS and the useful-skew group over
-17.8 ps, and each meets the 80 ps budget. The balanced group spread over
-63.4 ps in release 1.0.1 (run 29) and over 89.6 ps in release 1.0 (run 26).
+balanced group spreads over 53.3 ps at SS (53.4 ps in release 1.1) and the
+useful-skew group over 17.8 ps, and each meets the 80 ps budget. The
+balanced group spread over 63.4 ps in release 1.0.1 (run 29) and over
+89.6 ps in release 1.0 (run 26). The ECO's four flops sit on the leaf
+clock nets of their siblings, so the tree itself is that of release 1.1.
 The four SRAM clock pins arrive between 23.2 ps before and 9.9 ps after the
 ``clk`` mean at SS, and between 6.7 ps before and 8.4 ps after it at FF.
 
 The Liberty models carry each tree as a minimum and a maximum clock tree
-path on the clock pin. For a rising ``clk`` these are 357.2 ps and 442.6 ps
-at SS and 214.6 ps and 267.0 ps at FF, and for ``pclk`` 118.4 ps and
-136.3 ps at SS and 73.6 ps and 84.1 ps at FF. The chip balances against the
+path on the clock pin. For a rising ``clk`` these are 357.3 ps and 442.6 ps
+at SS and 214.6 ps and 267.0 ps at FF, and for ``pclk`` 118.7 ps and
+136.3 ps at SS and 73.8 ps and 84.1 ps at FF. The chip balances against the
 mean of the table above, not against these arcs, because the port budgets
 count from it.
 
@@ -197,27 +205,31 @@ from the mean clock arrival at the block's registers, not from the clock
 port. The SDC takes each input and output delay against its clock at the
 clock pin of one reference register, the register whose arrival lies
 nearest the mean in the session that reads it. The hand-off SDC of each mode
-was written in a session of the slow corner and names
-``u_fetch.a_x[1665]_reg`` for ``clk`` and
-``u_apb_reset_sync.stretch[0]_reg`` for ``pclk``. The next table gives
-their arrival against the mean of section 2.2, from the sign-off timing of
-the final database with the block's SDC, one corner in each session.
+was written in a session of the slow corner. In release 1.2 it names
+``u_accum.g_entry[2].tree_sum[1]_reg`` for ``clk`` and
+``u_apb_reset_sync.stretch[0]_reg`` for ``pclk``. The ``clk`` mean at SS
+moved by 0.1 ps with the ECO, and the ``clk`` reference changed from
+release 1.1's ``u_fetch.a_x[1665]_reg``. The next table gives their arrival
+against the mean of section 2.2, from the sign-off timing of the final
+database with the block's SDC, one corner in each session.
 
-.. table:: Reference registers of the hand-off SDC, run 31
+.. table:: Reference registers of the hand-off SDC, run 34
 
-   ====================================  ========  ==========  =========  ==========  =========
-   Register                              Clock     Arrival SS  Mean SS    Arrival FF  Mean FF
-   ====================================  ========  ==========  =========  ==========  =========
-   ``u_fetch.a_x[1665]_reg``             ``clk``   434.4 ps    434.4 ps   257.1 ps    254.8 ps
-   ``u_apb_reset_sync.stretch[0]_reg``   ``pclk``  151.2 ps    150.5 ps   88.2 ps     88.3 ps
-   ====================================  ========  ==========  =========  ==========  =========
+   ========================================  ========  ==========  =========  ==========  =========
+   Register                                  Clock     Arrival SS  Mean SS    Arrival FF  Mean FF
+   ========================================  ========  ==========  =========  ==========  =========
+   ``u_accum.g_entry[2].tree_sum[1]_reg``    ``clk``   434.4 ps    434.5 ps   252.7 ps    254.8 ps
+   ``u_apb_reset_sync.stretch[0]_reg``       ``pclk``  151.2 ps    150.6 ps   88.2 ps     88.3 ps
+   ========================================  ========  ==========  =========  ==========  =========
 
 Sign-off reads the block's SDC in a session of each corner and so chooses
-the reference again at each. For ``clk`` it chose ``u_fetch.a_x[1097]_reg``
-at SS, ``u_fetch.a_x[206]_reg`` at TT and ``u_fetch.a_x[1477]_reg`` at FF,
-each within 0.01 ps of the mean of its corner. For ``pclk`` it chose
-``u_cdc.commit_wanted_reg`` at SS, ``u_apb_reset_sync.stretch[0]_reg`` at TT
-and ``u_apb.copy_spectra[31]_reg`` at FF, each within 0.23 ps of the mean.
+the reference again at each. For ``clk`` it chose ``u_fetch.a_x[1534]_reg``
+at SS, ``u_fetch.b_x[1104]_reg`` at TT and
+``g_lane[3].u_lane.xx_re[8]_reg`` at FF, each within 0.01 ps of the mean
+of its corner. For ``pclk`` it chose ``u_cdc.commit_wanted_reg`` at SS,
+``u_apb_reset_sync.stretch[0]_reg`` at TT and
+``u_apb_reset_sync.stretch[3]_reg`` at FF, each within 0.23 ps of the
+mean.
 
 An input with a budget of 375 ps must be valid at its pin 375 ps after the
 clock edge reaches the reference register, and it may change no earlier than
@@ -227,19 +239,21 @@ the logic at the far end of each port from a tree balanced to the same mean,
 or take the difference from its budget.
 
 The mean stands for every register on a port path only if each lies close
-to it. Sign-off holds the 560 ``clk`` port registers within 5% of the period
-of the mean (47.05 ps) at SS, TT and FF in mode ``func``, and run 31 meets
-this at every corner. The furthest from the mean is
-``capture_data[326]_reg``, 25.5 ps after it at SS and 20.7 ps after it at
-TT, and at FF ``capture_data[428]_reg``, 19.1 ps after it. No port register
-leads the mean by more than 23.8 ps at SS (``capture_data[16]_reg``). The
-126 ``pclk`` port registers lie within 8.1 ps of their mean.
+to it. Sign-off holds the 561 ``clk`` port registers of release 1.2 (560
+in release 1.1) within 5% of the period of the mean (47.05 ps) at SS, TT
+and FF in mode ``func``, and run 34 meets this at every corner. The
+furthest from the mean is ``capture_data[326]_reg``, 25.4 ps after it at
+SS and 20.6 ps after it at TT, and at FF ``capture_data[428]_reg``,
+19.0 ps after it. In release 1.1 no port register led the mean by more
+than 23.8 ps at SS (``capture_data[16]_reg``), and the ECO moved no port
+register. The 128 ``pclk`` port registers (126 in release 1.1) lie within
+7.8 ps of their mean.
 
 ``rst_n`` and ``presetn`` carry no budget against a clock. Each enters a
 two-flop synchronizer, so each path from them is bounded by one period of its
 clock without clock latency (941 ps from ``rst_n``, 10 ns from ``presetn``)
 and has no hold check. The path from ``rst_n`` meets its bound with
-+431.5 ps at SS and +643.5 ps at FF.
++431.3 ps at SS and +643.1 ps at FF.
 
 3.2 Measured port slack
 -----------------------
@@ -247,48 +261,52 @@ and has no hold check. The path from ``rst_n`` meets its bound with
 The next table gives the budgets and the worst slack of each group of ports
 in mode ``func``, timed on the final database and its extracted parasitics
 with the block's SDC, its uncertainty and derates, one corner in each
-session (``make integration-figures``). The figures agree with the
-sign-off timing of run 31.
+session (``make integration-figures BUILD_DIR=build/freeze``), on the ECO
+layout of run 34.
 
-.. table:: Port budgets and worst port slack in mode func, run 31
+.. table:: Port budgets and worst port slack in mode func, run 34
 
    ===============  =====================  ==========  ==========  ==========  ==========
    Ports            Budget, load           Setup, SS   Hold, SS    Setup, FF   Hold, FF
    ===============  =====================  ==========  ==========  ==========  ==========
-   ``sp_*`` in      0 to 375 ps            +51.4 ps    +40.5 ps    +232.9 ps   +16.0 ps
-   ``tp_*`` out     0 to 470 ps, 10 fF     +147.1 ps   +166.5 ps   +294.3 ps   +86.0 ps
-   ``apb_*`` in     0 to 4.5 ns            +18.4 ps    +60.2 ps    +362.3 ps   +21.6 ps
-   ``apb_*`` out    0 to 4.5 ns, 5 fF      +18.4 ps    +166.1 ps   +362.3 ps   +84.2 ps
-   ``scan_in``      0 to 45% of period     +181.7 ps   +57.3 ps    +333.6 ps   +20.6 ps
-   ``scan_out``     0 to 45% of period,    +248.4 ps   +119.9 ps   +359.3 ps   +58.7 ps
+   ``sp_*`` in      0 to 375 ps            +51.3 ps    +40.4 ps    +232.2 ps   +15.7 ps
+   ``tp_*`` out     0 to 470 ps, 10 fF     +147.1 ps   +166.7 ps   +294.6 ps   +86.5 ps
+   ``apb_*`` in     0 to 4.5 ns            +12.4 ps    +62.3 ps    +337.5 ps   +23.9 ps
+   ``apb_*`` out    0 to 4.5 ns, 5 fF      +12.4 ps    +166.3 ps   +337.5 ps   +83.1 ps
+   ``scan_in``      0 to 45% of period     +147.2 ps   +51.0 ps    +324.4 ps   +19.4 ps
+   ``scan_out``     0 to 45% of period,    +248.4 ps   +120.2 ps   +359.7 ps   +59.2 ps
                     5 fF
    ===============  =====================  ==========  ==========  ==========  ==========
 
 Every group meets setup and hold at SS and FF, and sign-off finds no port
 miss at TT either. The least hold slack of any port is that of the spectrum
-bus, +40.5 ps at SS, +25.3 ps at TT and +16.0 ps at FF, each on
-``sp_data[32]`` into ``capture_data[32]_reg``. The flow now times the core
-inputs for hold 5 ps ahead of the register nearest the FF mean. In release
-1.0.1 it took 25 ps ahead of the reference register of its two-corner
-session, which left +37.0 ps at FF on the bus. Next come ``scan_in[8]``
-into the first flop of chain 8 (``shadow_ki[1]_reg``), +20.6 ps at FF and
-+34.4 ps at TT, and ``apb_pwdata[17]``, +21.6 ps at FF. The least setup
-slack of the spectrum bus, +51.4 ps at SS, is on ``sp_first`` into
+bus, +40.4 ps at SS and +15.7 ps at FF, each on ``sp_data[32]`` into
+``capture_data[32]_reg`` (+40.5 ps and +16.0 ps in release 1.1). The flow
+times the core inputs for hold 5 ps ahead of the register nearest the FF
+mean. Next come ``scan_in[8]`` into the new head of chain 8
+(``u_apb.copy_freeze_reg``), +19.4 ps at FF, and ``apb_pwdata[21]``,
++23.9 ps at FF. In release 1.1 these were +20.6 ps into
+``shadow_ki[1]_reg`` and +21.6 ps on ``apb_pwdata[17]``. The least setup
+slack of the spectrum bus, +51.3 ps at SS, is on ``sp_first`` into
 ``u_capture.write_beat[3]_reg``. At FF it is on ``sp_valid`` into the
-enable of a capture clock gate.
+enable of a capture clock gate. The least setup slack of ``scan_in`` is
+now into ``u_loop.term_freeze_reg``, the new head of chain 4, +147.2 ps at
+SS against +181.7 ps in release 1.1.
 
 One path crosses the block without a register, from ``apb_paddr`` through
-the read data select to ``apb_prdata``. It takes 681.6 ps between the pins
-at SS and is timed against both APB budgets in one ``pclk`` period, which
-sets the +18.4 ps of both APB rows at SS (``apb_paddr[9]`` to
-``apb_prdata[2]``). This is the least setup slack of any port.
+the read data select to ``apb_prdata``. It is timed against both APB
+budgets in one ``pclk`` period, which sets the +12.4 ps of both APB rows at
+SS (``apb_paddr[9]`` to ``apb_prdata[2]``). This is the least setup slack
+of any port. The path is 6.0 ps longer than in release 1.1 (681.6 ps
+between the pins, +18.4 ps), because the ECO's read data gates for CTRL[1],
+STATUS[3] and the version load the address decode nets.
 
 In mode ``shift`` the hold figures of the table are those of mode ``func``.
-Setup keeps +18.4 ps on the same APB path, and any path that does not cross
-the block from the APB inputs has at least +3,726.4 ps at SS in the sign-off
-timing. That path runs from ``scan_en`` into a clock gate's SE pin, because
-the block's SDC leaves ``scan_en`` free in this mode (section 4.2) and times
-it against its scan budget.
+Setup keeps +12.4 ps on the same APB path, and any path that does not cross
+the block from the APB inputs has at least +3,726.3 ps at SS in the
+integration timing. That path runs from ``scan_en`` into a clock gate's SE
+pin, because the block's SDC leaves ``scan_en`` free in this mode (section
+4.2) and times it against its scan budget.
 
 4 Scan
 ======
@@ -298,32 +316,37 @@ it against its scan budget.
 
 Scan has nine chains, eight on ``clk`` and one on ``pclk``. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``. The next table gives the chains of
-run 31 from the stitching report of the build (``scan_chains.rpt``), which
-also lists the flops of each chain in order from scan in. The wire is the
-length of the scan connections at stitching.
+release 1.2 from the ECO's report of run 34 (``scan_chains.rpt`` of the ECO
+build), which also lists the flops of each chain in order from scan in. The
+wire is the length of the scan connections.
 
-.. table:: Scan chains, run 31
+.. table:: Scan chains, run 34
 
    =====  ========  ================  =================  =====  ==========
    Chain  Clock     Scan in           Scan out           Flops  Wire (um)
    =====  ========  ================  =================  =====  ==========
-   0      ``clk``   ``scan_in[0]``    ``scan_out[0]``    1,182  4,950.2
+   0      ``clk``   ``scan_in[0]``    ``scan_out[0]``    1,183  5,028.1
    1      ``clk``   ``scan_in[1]``    ``scan_out[1]``    1,182  4,428.9
    2      ``clk``   ``scan_in[2]``    ``scan_out[2]``    1,182  4,611.3
    3      ``clk``   ``scan_in[3]``    ``scan_out[3]``    1,182  4,661.8
-   4      ``clk``   ``scan_in[4]``    ``scan_out[4]``    1,181  5,601.8
+   4      ``clk``   ``scan_in[4]``    ``scan_out[4]``    1,182  5,736.7
    5      ``clk``   ``scan_in[5]``    ``scan_out[5]``    1,182  4,956.1
    6      ``clk``   ``scan_in[6]``    ``scan_out[6]``    1,182  4,291.2
    7      ``clk``   ``scan_in[7]``    ``scan_out[7]``    1,182  4,589.6
-   8      ``pclk``  ``scan_in[8]``    ``scan_out[8]``    137    342.1
+   8      ``pclk``  ``scan_in[8]``    ``scan_out[8]``    139    375.9
    =====  ========  ================  =================  =====  ==========
 
-All 9,592 flops of the block are on a chain. A full load of the longest chain
-takes 1,182 shift cycles, 11.82 us at 100 MHz. ``SDFHx1`` has only a QN
-output, so each chain inverts its data once for each flop. A chain of 1,182
-flops therefore passes its data through unchanged, while chains 4 and 8
-invert it. The scan shift check of run 31 shifted a pattern through all nine
-chains of the final netlist and passed.
+All 9,596 flops of the block are on a chain. The ECO's four flops each
+head a chain, between the ``scan_in`` buffer and the first flop of release
+1.1: ``hold_freeze_reg`` chain 0, ``u_loop.term_freeze_reg`` chain 4, and
+``shadow_freeze_reg`` and ``u_apb.copy_freeze_reg`` chain 8. In release 1.1
+chains 0, 4 and 8 had 1,182, 1,181 and 137 flops. A full load of the
+longest chain takes 1,183 shift cycles, 11.83 us at 100 MHz. ``SDFHx1`` has
+only a QN output, so each chain inverts its data once for each flop. A
+chain of 1,182 flops therefore passes its data through unchanged, while
+chains 0 and 8 invert it (chains 4 and 8 in release 1.1). The scan shift
+check of run 34 shifted a pattern through all nine chains of the ECO's
+final netlist and passed.
 
 4.2 Shift mode
 --------------
@@ -350,11 +373,12 @@ in place of ``scan_en``.
 5.1 Grid
 --------
 
-The supply nets are VDD and VSS. The next table gives the grid of run 31.
+The supply nets are VDD and VSS. The next table gives the grid of run 34,
+which the ECO left as release 1.1 built it.
 Each rail has one strap of each mesh layer in every 7.2 um, so the M8 and M9
 straps of the two rails cover 44% of each layer.
 
-.. table:: Power grid, run 31
+.. table:: Power grid, run 34
 
    =====  ===================  ========  ==========  =============  ====================================
    Layer  Direction            Width     Pitch       Straps         Use
@@ -383,7 +407,7 @@ The chip must not run its straps over the block, since the block uses M8
 and M9 itself. Counted from the block's origin, the strap ends lie at the
 positions of the next table.
 
-.. table:: Strap ends on the die edge, run 31
+.. table:: Strap ends on the die edge, run 34
 
    =====  ============  ====  ==============  ==================  ==================
    Layer  Edges         Rail  Ends per edge   First centre        Last centre
@@ -404,11 +428,11 @@ VSS.
 The block holds its static IR drop to 3% of the supply on each rail, measured
 from the strap ends (Amblygonite-TED specification, section 11). The drop of
 the chip grid up to the strap ends adds to it and must be budgeted by the
-chip. The sign-off IR check of run 31 fed each rail at its 92 or 96 strap
+chip. The sign-off IR check of run 34 on the ECO layout fed each rail at its 92 or 96 strap
 ends only, 0.8 um inside the die edge, at 0.7 V, with the power of the
 workload run at TT. The next table gives its result.
 
-.. table:: Static IR drop, run 31
+.. table:: Static IR drop, run 34
 
    ====  ========  =======  =====  ===========================================
    Rail  Drop      Share    Limit  Worst instance (x, y in um)
@@ -421,7 +445,7 @@ The workload run (one spectrum every 16 cycles) gives 50.9 mW at TT, 0.7 mW
 of it leakage, so the block draws about 73 mA at full load. The four SRAMs
 take 23.7 mW of it, 5.9 mW each, which is the SRAM model's own 1.9 mW and
 the 4 mW for each active SRAM that the specification's limit states. At
-their supply pins the drop is 4.7 to 6.4 mV on VDD and 4.0 to 5.6 mV on
+their supply pins the drop is 4.6 to 6.4 mV on VDD and 4.0 to 5.6 mV on
 VSS. The SRAM figures are estimates, because the SRAM has a typical-only
 model (Amblygonite-TED specification, section 5.6). The total is an
 estimate as well, since its activity comes from a simulation without cell
@@ -503,10 +527,11 @@ edges, no port delays and no derate). Setup, hold and clock latency must
 agree within 0.5 ps. Delays to outputs (clock-to-output and through the
 block) must agree within 4.0 ps.
 
-The check of run 31 passed all of its 12,408 items. The next table gives
-them by group.
+The check of the ECO's views in run 34 passed all of its 12,408 items, as
+did the check of release 1.1's views in the same run. The next table gives
+the items of the ECO's views by group.
 
-.. table:: View check, run 31
+.. table:: View check, run 34
 
    ==========================================  ======  ======  ==========================================
    Group                                       Items   Failed  Largest difference
@@ -520,9 +545,13 @@ them by group.
 Setup, hold and clock latency of the models agree with flat timing to
 within 0.01 ps. Every delay to an output of the slow and fast models is
 early. The largest at SS is on ``apb_prdata[18]``, whose clock-to-output
-with the output falling is 0.67 ps early (model 985.94 ps, flat
-986.61 ps). Its delays from the APB inputs are 0.64 ps early, and in mode
-``shift`` its delay from ``presetn`` is 0.67 ps early. This leaves 3.33 ps
+with the output falling is 0.67 ps early (model 1,050.40 ps, flat
+1,051.07 ps, against 985.94 ps and 986.61 ps in release 1.1). The
+ECO's gates load the APB decode, and the delay from ``apb_penable`` to
+``apb_prdata[18]`` grew from 510.0 ps to 567.5 ps at SS in flat timing,
+which the budget of 4.5 ns covers. Its delays from the APB inputs are up
+to 0.67 ps early, and in mode ``shift`` its delay from ``presetn`` is
+0.67 ps early. This leaves 3.33 ps
 of the 4.0 ps tolerance. The fast models are up to 0.60 ps early, also on
 ``apb_prdata[18]``. A top that times the block with these models therefore
 sees the APB read data up to 0.67 ps early at SS. The models of release
@@ -536,50 +565,52 @@ left the port wire out of the load, up to 3.99 ps.
 --------------
 
 The block is signed off when the sign-off command gives SIGNOFF PASS on the
-routed design and the project's checks pass. The sign-off of this layout
-gave SIGNOFF PASS with 30 checks passed, while ``frozen``, ``antenna``,
-``levels`` and ``record`` had nothing to judge. Setup and hold are met in
-both modes at SS, TT and FF, with at least +10.4 ps of setup at SS and
-+8.2 ps of hold at FF. The port register skew is 25.5 ps at SS against
-47.05 ps, and the clock slew 31.0 ps at TT against 60 ps. The IR drop,
-power, routing, DRC and LVS checks passed. The committed views were built
-from the database of trial ABC of run 30, which equals run 31's, and the
-``rebuilt`` check found them equal to those that run 31 built (9 of 9
-items).
+routed design and the project's checks pass. The sign-off of the ECO
+layout in run 34 gave SIGNOFF PASS with 31 checks passed, while
+``antenna``, ``levels`` and ``record`` had nothing to judge, and its
+``--release`` run gave SIGNOFF PASS with 32 checks. Setup and hold are
+met in both modes at SS, TT and FF, with at least +10.4 ps of setup at SS
+and +8.1 ps of hold at FF. The port register skew is 25.4 ps at SS
+against 47.05 ps, and the clock slew 31.0 ps at TT against 60 ps. The
+IR drop, power, routing, DRC and LVS checks passed, as did equivalence
+with the synthesis of the patched RTL and ``frozen`` against release
+1.1's database. The committed views in ``views/freeze`` were built in run
+33, whose ECO layout equals run 34's, and the ``rebuilt`` check found them
+equal to those that run 34 built (9 of 9 items).
 
-The project's checks passed with their fault cases, and ``make signoff``
-ended with 13 passed and 0 failed. The clock target check met all ten
-targets, among them the balanced group spread (53.4 ps against 80 ps). The
-release commit and verdict are given in the Amblygonite-TED release notes
-1.1, sections 1 and 2.
+The project's checks passed on both layouts with their fault cases, and
+``make signoff`` ended with 25 passed and 0 failed. The clock target
+check met all ten targets on the ECO layout, among them the balanced
+group spread (53.3 ps against 80 ps). The release commit and verdict are
+given in the Amblygonite-TED release notes 1.2, sections 1 and 2.
 
 7.2 Misses and weaknesses at the boundary
 -----------------------------------------
 
-The next table gives the known misses and weaknesses of run 31 that matter
+The next table gives the known misses and weaknesses of run 34 that matter
 at the boundary.
 
-.. list-table:: Misses and weaknesses at the boundary, run 31
+.. list-table:: Misses and weaknesses at the boundary, run 34
    :header-rows: 1
    :widths: 26 34 40
 
    * - Item
-     - Run 31
+     - Run 34
      - At the boundary
    * - Hold at the ports
-     - Met at every corner. The least is +40.5 ps at SS, +25.3 ps at TT and
-       +16.0 ps at FF, from ``sp_data[32]`` into ``capture_data[32]_reg``.
-       Release 1.0.1 kept +37.0 ps at FF on the spectrum bus.
+     - Met at every corner. The least is +40.4 ps at SS and +15.7 ps at FF,
+       from ``sp_data[32]`` into ``capture_data[32]_reg`` (+16.0 ps at FF
+       in release 1.1).
      - The spectrum bus has the least hold margin of any port
    * - Balanced group spread
-     - Met, 53.4 ps at SS against 80 ps (63.4 ps in release 1.0.1). The
-       useful-skew gate is 10.0 ps off its plan against 20 ps, and the SRAM
+     - Met, 53.3 ps at SS against 80 ps (53.4 ps in release 1.1). The
+       useful-skew gate is 10.1 ps off its plan against 20 ps, and the SRAM
        branches lie within 23.2 ps of the mean.
      - None directly, since the port budgets count from the mean
    * - Output models
      - Delays to outputs are up to 0.67 ps early at SS in both modes, on
-       ``apb_prdata[18]``, against the 4.0 ps tolerance. Release 1.0.1 had
-       0.87 ps and release 1.0 3.99 ps.
+       ``apb_prdata[18]``, against the 4.0 ps tolerance, as in release
+       1.1. Release 1.0.1 had 0.87 ps and release 1.0 3.99 ps.
      - A top timed with the models sees the APB read data up to 0.67 ps
        early at SS
    * - Shift mode in OpenSTA
@@ -587,9 +618,9 @@ at the boundary.
      - A top timed flat in OpenSTA holds the scan flops' SE pins instead
        (section 4.2)
    * - Setup at the ports
-     - Met at every corner. The least is +18.4 ps at SS, on the APB through
-       path from ``apb_paddr[9]`` to ``apb_prdata[2]``. The spectrum bus
-       keeps +51.4 ps, on ``sp_first``.
+     - Met at every corner. The least is +12.4 ps at SS, on the APB through
+       path from ``apb_paddr[9]`` to ``apb_prdata[2]`` (+18.4 ps in release
+       1.1). The spectrum bus keeps +51.3 ps, on ``sp_first``.
      - The APB read data has the least setup margin of any port
    * - SRAM model
      - Typical only, derated 10% for SS

@@ -1375,5 +1375,6 @@ without an access point. Hold repair on the ECO's paths adds a buffer ahead
 of ``hold_freeze_reg/D`` and of ``u_loop.term_freeze_reg/D``, and their nets
 are routed. The base flow's final stage then fills, writes the views and
 extracts the parasitics, as for release 1.1. Section 9 gives the new chain
-lengths. In run 33 the ECO layout has 64,578 placed cells, 29 more than
-release 1.1, and the router gave new wires to 92 nets.
+lengths. In run 34, the release run of 1.2, the ECO layout has 64,578
+placed cells, 29 more than release 1.1, and the router gave new wires to
+92 nets, as in run 33, the first build of the ECO.

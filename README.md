@@ -8,36 +8,66 @@ sends a 24-bit timing-phase word to the interpolator once per spectrum. It is
 an ASAP7 hard macro at 1.0625 GHz (941 ps) with four `fakeram7_64x256` SRAMs,
 full scan and clock gating.
 
-![Layout of the ted level, run 31](runs/layout.png)
+![Layout of the ted level, release 1.2, run 34](runs/layout.png)
 
-The picture is the final database of run 31 in [runs/runs.csv](runs/runs.csv),
-the release run of 1.1, drawn by `make release-picture` (`flow/picture.tcl`
-and `flow/picture.py`). It shows the die outline, the four SRAMs along the
+The picture is the final database of the ECO layout of run 34 in
+[runs/runs.csv](runs/runs.csv), the release run of 1.2, drawn by `make
+release-picture BUILD_DIR=build/freeze` (`flow/picture.tcl` and
+`flow/picture.py`). It shows the die outline, the four SRAMs along the
 north edge, the placed cells coloured by unit, the M8 and M9 straps as thin
 lines and the signal pins on their edges by group. The fetch fills the
 channel between the SRAM columns, and the lanes, the back end and the
-control logic lie below. Clock tree cells are drawn as "other".
+control logic lie below. Clock tree cells are drawn as "other". The 29
+cells of the ECO lie beside their siblings in the APB, snapshot and loop
+filter logic and are named in the run record.
 [runs/place.png](runs/place.png) colours the placed cells by unit on the
 placement database of run 27 (release 1.0.1).
 
 ## Status
 
-Every figure of this page comes from run 31 at commit 54c3c69 (release
-1.1), unless a sentence or row names another run.
+Every figure of this page comes from run 34 at commit e4b1df7 (release
+1.2), unless a sentence or row names another run.
+
+Release 1.2 is commit e4b1df7 and run 34
+([runs/34_release_1_2.rst](runs/34_release_1_2.rst), notes in
+[doc/release_1.2.rst](doc/release_1.2.rst)). It adds the loop freeze
+(CTRL[1] FREEZE, STATUS[3] FREEZE, ID version 02) to release 1.1 as a
+functional ECO on release 1.1's routed database. Run 34 is `make signoff
+RECORD=--record` from a clean clone of that commit with an empty build
+folder. It builds release 1.1 from RTL, then the ECO, and runs both
+sign-off configurations and the project's checks on both layouts, and it
+ended `signoff: 25 passed, 0 failed`.
+
+| Configuration | Layout | Run | Verdict |
+|---|---|---|---|
+| `signoff/ted.toml` | release 1.1, `build/ted` | `--record` | **`SIGNOFF PASS`**, 30 checks passed |
+| `signoff/ted_freeze.toml` | release 1.2, `build/freeze` | `--record` | **`SIGNOFF PASS`**, 31 checks passed |
+| `signoff/ted_freeze.toml` | release 1.2, `build/freeze` | `--release` | **`SIGNOFF PASS`**, 32 checks passed (`faults` 5 of 5, `record` 29 of 29) |
+
+The ECO layout keeps release 1.1's outline, pins, clock tree and every
+placed cell. It adds 27 cells and 2 hold buffers (**64,578 placed
+cells**) and gave new wires to 92 nets. Setup is +10.4 ps at SS, hold
++8.1 ps at FF, port skew 25.4 ps against 47.05 ps, balanced spread of
+the clock tree 53.3 ps against 80 ps and IR drop 1.91% on VDD. The
+equivalence check holds the ECO layout against the synthesis of the
+patched RTL, and `frozen` held 7 of 7 against release 1.1's final
+database of the same run. `signoff/pending` is empty.
 
 Release 1.1 is commit 54c3c69 and run 31
 ([runs/31_release_1_1.rst](runs/31_release_1_1.rst), notes in
 [doc/release_1.1.rst](doc/release_1.1.rst)). Run 31 is `make signoff
 RECORD=--record` from a clean clone of that commit with an empty build
 folder. It gives **`SIGNOFF PASS`** with 30 checks passed, and `make
-signoff` ends `signoff: 13 passed, 0 failed`: setup +10.4 ps at SS, hold
+signoff` ended `signoff: 13 passed, 0 failed` at that commit: setup +10.4 ps at SS, hold
 +8.2 ps at FF and +16.0 ps at TT in both modes, port skew 25.5 ps against
 47.05 ps, balanced spread of the clock tree 53.4 ps against 80 ps, clock
 slew 31.0 ps at TT, IR drop 1.91% on VDD and 1.36% on VSS, and `rebuilt` 9 of 9 on the
 committed views. `signoff run signoff/ted.toml --release` on the same
 build gives **`SIGNOFF PASS`** with 31 checks passed, every fault entry
 among them, so release 1.1 meets the release bars. Every stage database
-of run 31 equals that of trial ABC of run 30 byte for byte. `signoff/pending` is empty.
+of run 31 equals that of trial ABC of run 30 byte for byte. Run 34 built
+release 1.1 again on a new machine, and its committed views and its
+netlists equal run 31's byte for byte. `signoff/pending` is empty.
 
 Release 1.1 recovers area: global placement keeps its repair virtual, and
 the flow's hold margins are sized from a routed layout. Its layout has
@@ -62,44 +92,34 @@ either, because its case read two variables that only the target check's
 own session sets. Commit 5e86b89 closed the spread (run 27) and commit
 6820042 the fault entry.
 
-Release 1.2, the loop freeze (CTRL[1] FREEZE, STATUS[3] FREEZE, ID
-version 02), is a functional ECO on release 1.1's routed database and is
-not released yet. The RTL, model and bench changes are patches in `eco/`,
-applied to a copy in `build/eco`, and `eco/freeze_*.tcl` edit, place,
-route and repair the database of release 1.1 into `build/freeze`.
-Run 33 ([runs/33_loop_freeze_eco.rst](runs/33_loop_freeze_eco.rst)), in
-the working tree of commit bbd9987 on run 31's stage databases, built the
-ECO layout: 27 cells and 2 hold buffers added (64,578 placed cells), no
-start cell moved, 92 nets rerouted. Its sign-off on
-`signoff/ted_freeze.toml` with `--record` gave **`SIGNOFF PASS`** with 31
-checks passed, with equivalence against the patched copy's synthesis, `frozen`
-7 of 7 and `rebuilt` 9 of 9 on the committed views in `views/freeze`,
-setup +10.4 ps at SS, hold +8.1 ps at FF, port skew 25.4 ps, and the
-project's checks on the ECO layout all passed. `--release` on the same
-build gave **`SIGNOFF PASS`** with 32 checks (`faults` 5 of 5, `record`
-29 of 29). Release 1.2 still needs its clean `make signoff
-RECORD=--record` from a fresh clone and a `--release` run on that build.
+Run 33 ([runs/33_loop_freeze_eco.rst](runs/33_loop_freeze_eco.rst)) was
+the first build of the ECO, in the working tree of commit bbd9987 on run
+31's stage databases. Its ECO layout and views equal run 34's, and the
+committed views in `views/freeze` come from it. The RTL, model and bench
+changes of release 1.2 are patches in `eco/`, applied to a copy in
+`build/eco`, and `eco/freeze_*.tcl` edit, place, route and repair the
+database of release 1.1 into `build/freeze`.
 
-Hand-off files, all built by `make views` into `build/ted/views/`:
+Hand-off files, built by `make views` into `build/ted/views/` for release
+1.1 and by `make freeze-views` into `build/freeze/views/` for release 1.2:
 
 | File | Content | Committed |
 |---|---|---|
 | `ted.gds` | Layout, SRAMs as the platform's cells | no (size and SHA-256 in the release notes) |
-| `ted.lef` | Abstract: pins, M1 to M7 obstruction, M8 and M9 supply pins | `views/` |
-| `ted_{func,shift}_{slow,typical,fast}.lib` | Timing models, one corner a session, no driving cells | `views/` |
-| `ted_func.sdc`, `ted_shift.sdc` | Hand-off SDC of each mode | `views/` |
+| `ted.lef` | Abstract: pins, M1 to M7 obstruction, M8 and M9 supply pins | `views/`, `views/freeze` |
+| `ted_{func,shift}_{slow,typical,fast}.lib` | Timing models, one corner a session, no driving cells | `views/`, `views/freeze` |
+| `ted_func.sdc`, `ted_shift.sdc` | Hand-off SDC of each mode | `views/`, `views/freeze` |
 | `ted.v`, `ted_pg.v` | Final netlist without and with supply pins | no |
 | `ted.spef` | Final extraction | no |
 
 The power report ([doc/power.rst](doc/power.rst)) gives run 31's figures
 beside run 29's, and the integration notes
-([doc/integration.rst](doc/integration.rst)) give run 31's.
+([doc/integration.rst](doc/integration.rst)) give those of release 1.2
+from run 34.
 
 Open:
-- Release 1.2 (loop freeze ECO): the release run from a clean clone and
-  the `--release` run of `signoff/ted_freeze.toml`, then its release
-  notes, hand-off views and integration figures.
-- The placed count: 64,549 against the 60,000 that release 1.1 aimed at.
+- The placed count: 64,549 in release 1.1 (64,578 with the ECO of release
+  1.2) against the 60,000 that release 1.1 aimed at.
   The largest groups left are the synthesized cells (51,577), the repair
   after placement (3,859, most of it on the capture data, which runs from
   the west edge to an SRAM on each side, and on the fetch's select flops
@@ -120,6 +140,10 @@ Open:
   cycles of the measured take, and repeated frozen words are matched to
   spectra by latency alone where commits toggle ENABLE. The patched bench
   splits its run dispatch into one process a run to keep its build short.
+- The ECO's goals were set before its first sign-off run, when the plan
+  still routed every signal wire again, so `nets_rerouted` (at most
+  65,300, 92 measured) and `cells_removed` (at most 346, 0 measured) are
+  loose bounds.
 - Routing on release 1.1's database stops with DRT-1231 on
   `u_fetch.a_y[1500]_reg/D` unless that pin's net is routed again too;
   the cause inside the router was not found.
@@ -204,29 +228,30 @@ figure and the run that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | no negative slack at 941 ps | +10.4 ps | run 31, sign-off `slack` |
-| Hold at SS, TT and FF | no negative slack | +21.4, +16.0 and +8.2 ps | run 31, sign-off `slack` |
-| Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | run 31, sign-off `bench` (`test=workload`) |
-| Latency | 38 + 64/LANES = 54 cycles | 42 | run 31, sign-off `bench` (`test=workload`) |
+| Core clock, setup at SS | no negative slack at 941 ps | +10.4 ps | run 34, ECO sign-off `slack` |
+| Hold at SS, TT and FF | no negative slack | +21.4, +16.0 and +8.1 ps | run 34, ECO sign-off `slack` |
+| Throughput | 16 cycles per spectrum at 64 pairs | 16.00 | run 34, ECO sign-off `bench` (`test=workload`) |
+| Latency | 38 + 64/LANES = 54 cycles | 42 | run 34, ECO sign-off `bench` (`test=workload`) |
 | LANES | 4, 5 or 6 | 4 (ID register) | bench `test=workload` |
-| Placed cells | about 50,000 (first estimate); at most 60,000 for release 1.1 | 64,549 (51,602 synthesized); 70,719 in release 1.0.1 (run 29) | run 31, sign-off `placement` |
+| Placed cells | about 50,000 (first estimate); at most 60,000 for release 1.1 | 64,578 (51,395 synthesized from the patched RTL); 64,549 in release 1.1 | run 34, ECO sign-off `placement` |
 | Starting utilization | 54% | 54.2% | run 04 |
 | Outline | H = 1.4 W | 141.2 x 197.6 um | run 04 |
-| SLVT share | at most 35% of cells | 23.8% | run 31, target check |
-| Flops behind clock gates | at least 90% | 99.3% | run 31, target check |
-| Idle power / full load | at most 12% | 2.5% | run 31, power check |
-| Tracking power / full load | at most 20% | 6.6% | run 31, power check |
-| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 435.4 ps, 53.4 ps, 23.2 ps | run 31, target check |
-| Clock slew at TT | 60 ps | 31.0 ps | run 31, sign-off `clocks` |
-| Port skew at SS | 47.05 ps | 25.5 ps | run 31, sign-off `clocks` |
-| Static IR drop | 3% per rail | 1.91% (13.4 mV) on VDD, 1.36% on VSS | run 31, sign-off `ir` |
+| SLVT share | at most 35% of cells | 23.8% | run 34, ECO target check |
+| Flops behind clock gates | at least 90% | 99.3% | run 34, ECO target check |
+| Idle power / full load | at most 12% | 2.5% | run 34, ECO power check |
+| Tracking power / full load | at most 20% | 6.6% | run 34, ECO power check |
+| Clock tree at SS | mean 550 ps, spread 80 ps, SRAM 40 ps | 435.5 ps, 53.3 ps, 23.2 ps | run 34, ECO target check |
+| Clock slew at TT | 60 ps | 31.0 ps | run 34, ECO sign-off `clocks` |
+| Port skew at SS | 47.05 ps | 25.4 ps | run 34, ECO sign-off `clocks` |
+| Static IR drop | 3% per rail | 1.91% (13.4 mV) on VDD, 1.36% on VSS | run 34, ECO sign-off `ir` |
 
-The whole sign-off run on run 31 gave the next verdicts.
+The sign-off runs of run 34 gave the next verdicts. `frozen` and `goals`
+hold the ECO against release 1.1's database and the ECO plan.
 
-| Verdict | Checks |
-|---|---|
-| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals, faults |
-| N/A | frozen, antenna (the kit has no antenna rules), levels, record (`--record` run) |
+| Verdict | `signoff/ted_freeze.toml` (release 1.2) | `signoff/ted.toml` (release 1.1) |
+|---|---|---|
+| PASS | lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, goals, faults; with `--release` also record | the same but frozen |
+| N/A | antenna (the kit has no antenna rules), levels, record (`--record` run) | frozen, antenna, levels, record |
 
 ## Layout of the repository
 
