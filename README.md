@@ -283,7 +283,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 20 min 16 s at commit 6aa5fdf
+A clean clone with an empty HOME ran it in 18 min 47 s at commit e1e78c5
 (`ci: 10 passed, 0 failed`), with the patched copy's model tests and the
 ECO configuration's lock, design and bench. Placement takes longer there since commit
 460f677, because the repair after placement does the buffering that the
