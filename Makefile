@@ -23,7 +23,7 @@ RTL := $(shell printf '%s\n' 'package require json' \
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place scan cts global-route route eco final gds views picture early check-floorplan check-floorplan-fault check-scan-shift check-scan-shift-fault check-targets check-targets-fault check-power check-power-fault check-views check-views-fault breakdown signoff clean FORCE
-.PHONY: ci ci-model ci-freeze-model ci-freeze-signoff ci-signoff ci-four-state ci-four-state-fault ci-place ci-early ci-floorplan ci-floorplan-fault
+.PHONY: ci ci-model ci-signoff ci-four-state ci-four-state-fault ci-place ci-early ci-floorplan ci-floorplan-fault ci-mutants
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -381,9 +381,9 @@ breakdown: $(BUILD_DIR)/final.odb
 # line of the report is the figure to read. The sign-off command comes
 # last, since its faults check copies what the project's checks built.
 SIGNOFF_DIR   := build/signoff/ted
-SIGNOFF_STEPS  = $(LATE_CHECKS) $(EARLY_CHECKS) command $(addprefix freeze-,$(FREEZE_STEPS) command)
+SIGNOFF_STEPS  = $(LATE_CHECKS) $(EARLY_CHECKS) command
 
-signoff: views breakdown freeze-views
+signoff: views breakdown
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
@@ -406,172 +406,13 @@ signoff-command:
 	test -s $(SIGNOFF_DIR)/report.json
 
 LATE_CHECKS := scan-shift scan-shift-fault targets targets-fault power power-fault views views-fault
-EARLY_CHECKS := four-state four-state-fault floorplan floorplan-fault
+EARLY_CHECKS := four-state four-state-fault floorplan floorplan-fault mutants
 
 $(addprefix signoff-,$(LATE_CHECKS)): signoff-%:
 	$(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb check-$*
 
 $(addprefix signoff-,$(EARLY_CHECKS)): signoff-%:
 	$(MAKE) --no-print-directory ci-$*
-
-# ---------------------------------------------------------------------------
-# Loop freeze ECO
-# ---------------------------------------------------------------------------
-
-# Release 1.2 is release 1.1's routed database with the loop freeze added
-# by a scripted ECO. The patches are applied to a copy of the RTL, bench and
-# model in build/eco, never to the tree, and the copy's synthesis with the
-# unchanged script is the reference for equivalence.
-ECO_DIR     := build/eco
-FREEZE_DIR  := build/freeze
-ECO_JSON    := eco/design.json
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
-ECO_RTL     := $(addprefix $(ECO_DIR)/,$(RTL))
-ECO_BENCH   := $(ECO_DIR)/tb
-FREEZE_SIGNOFF := signoff run signoff/ted_freeze.toml
-
-$(ECO_DIR)/copy.inputs: FORCE
-	$(call stamp,$(ECO_PATCHES) $(RTL) tb/ted_tb.sv tb/ted_ref_pkg.sv $(wildcard model/*.py))
-
-$(ECO_DIR)/copy.done: $(ECO_DIR)/copy.inputs
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $@
-	mkdir -p $(ECO_DIR)/model
-	cp -r rtl tb $(ECO_DIR)/
-	cp model/*.py model/*.rst $(ECO_DIR)/model/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done
-	touch $@
-
-$(ECO_DIR)/synth.inputs: $(ECO_DIR)/copy.done FORCE
-	$(call stamp,flow/synth.tcl $(ECO_JSON) $(ECO_RTL),CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS))
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
-	rm -f $@
-	BUILD_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_JSON) $(YOSYS) -l $(ECO_DIR)/synth.log -c flow/synth.tcl
-
-# Each ECO step saves its database. The nets that a step touched are
-# listed beside it for the routing step.
-$(FREEZE_DIR)/7_1_logic.inputs: $(BUILD_DIR)/6_1_eco.odb FORCE
-	$(call stamp,eco/freeze_logic.tcl $(BUILD_DIR)/6_1_eco.odb)
-
-$(FREEZE_DIR)/7_1_logic.odb: $(FREEZE_DIR)/7_1_logic.inputs
-	rm -f $@
-	BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(FREEZE_DIR) $(OPENROAD) -log $(FREEZE_DIR)/7_1_logic.log eco/freeze_logic.tcl
-
-$(FREEZE_DIR)/7_2_route.inputs: $(FREEZE_DIR)/7_1_logic.odb FORCE
-	$(call stamp,eco/freeze_route.tcl flow/corners.tcl $(FREEZE_DIR)/7_1_logic.odb $(FREEZE_DIR)/7_1_logic.nets)
-
-$(FREEZE_DIR)/7_2_route.odb: $(FREEZE_DIR)/7_2_route.inputs
-	rm -f $@
-	BUILD_DIR=$(FREEZE_DIR) ROUTE_INPUT=7_1_logic ROUTE_OUTPUT=7_2_route \
-	  SIGNOFF_MODE=$(LATE_MODE) $(OPENROAD) -log $(FREEZE_DIR)/7_2_route.log eco/freeze_route.tcl
-
-$(FREEZE_DIR)/7_3_repair.inputs: $(FREEZE_DIR)/7_2_route.odb FORCE
-	$(call stamp,eco/freeze_repair.tcl eco/freeze_route.tcl flow/corners.tcl flow/routed_margins.tcl constraints/ted.sdc $(FREEZE_DIR)/7_1_logic.nets $(FREEZE_DIR)/7_2_route.odb $(FREEZE_DIR)/7_2_route.spef,SIGNOFF_MODE=$(LATE_MODE))
-
-$(FREEZE_DIR)/7_3_repair.odb: $(FREEZE_DIR)/7_3_repair.inputs
-	rm -f $@
-	BUILD_DIR=$(FREEZE_DIR) SIGNOFF_MODE=$(LATE_MODE) \
-	  $(OPENROAD) -log $(FREEZE_DIR)/7_3_repair.log eco/freeze_repair.tcl
-
-$(FREEZE_DIR)/7_4_route.inputs: $(FREEZE_DIR)/7_3_repair.odb FORCE
-	$(call stamp,eco/freeze_route.tcl flow/corners.tcl $(FREEZE_DIR)/7_3_repair.odb $(FREEZE_DIR)/7_3_repair.nets)
-
-$(FREEZE_DIR)/7_4_route.odb: $(FREEZE_DIR)/7_4_route.inputs
-	rm -f $@
-	BUILD_DIR=$(FREEZE_DIR) ROUTE_INPUT=7_3_repair ROUTE_OUTPUT=7_4_route \
-	  SIGNOFF_MODE=$(LATE_MODE) $(OPENROAD) -log $(FREEZE_DIR)/7_4_route.log eco/freeze_route.tcl
-
-# The base flow's final stage takes its input under the routed ECO
-# stage's name, and fills, writes and reports as it does for release 1.1.
-$(FREEZE_DIR)/6_1_eco.odb: $(FREEZE_DIR)/7_4_route.odb
-	cp $< $@
-
-$(FREEZE_DIR)/final.inputs: $(FREEZE_DIR)/6_1_eco.odb FORCE
-	$(call stamp,flow/final.tcl flow/corners.tcl flow/routed_margins.tcl constraints/ted.sdc $(FREEZE_DIR)/6_1_eco.odb,SIGNOFF_MODE=$(LATE_MODE))
-
-$(FREEZE_DIR)/final.odb: $(FREEZE_DIR)/final.inputs
-	rm -f $@ $(FREEZE_DIR)/final.def $(FREEZE_DIR)/final.v
-	BUILD_DIR=$(FREEZE_DIR) SIGNOFF_MODE=$(LATE_MODE) $(OPENROAD) -log $(FREEZE_DIR)/final.log flow/final.tcl
-
-.PHONY: eco-copy eco-synth freeze freeze-views
-eco-copy: $(ECO_DIR)/copy.done
-eco-synth: $(ECO_DIR)/synth.v
-freeze: $(FREEZE_DIR)/final.odb
-
-# Views, GDS and the project's checks on the ECO layout reuse the rules
-# above in a make of their own, with the ECO's build folder. Its final
-# database is taken as given, so that no base stage runs there.
-FREEZE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(FREEZE_DIR) -o $(FREEZE_DIR)/final.odb
-
-freeze-views: $(FREEZE_DIR)/final.odb
-	$(FREEZE_MAKE) views
-
-# The clock stage's skew groups are unchanged by the ECO
-$(FREEZE_DIR)/skew_groups.rpt: $(BUILD_DIR)/skew_groups.rpt
-	mkdir -p $(@D)
-	cp $< $@
-
-# The committed views of the ECO layout, copied from a build into
-# views/freeze, beside release 1.1's in views/
-FREEZE_RELEASE_VIEWS := $(subst $(VIEWS)/,$(FREEZE_DIR)/views/,$(RELEASE_VIEWS))
-
-.PHONY: freeze-release-views
-freeze-release-views:
-	for file in $(FREEZE_RELEASE_VIEWS); do test -s $$file || { echo "freeze-release-views: $$file missing"; exit 1; }; done
-	mkdir -p views/freeze
-	cp $(FREEZE_RELEASE_VIEWS) views/freeze/
-
-# The power run takes the patched bench, which expects ID version 02
-FREEZE_POWER := POWER_DIR=$(FREEZE_DIR)/power BENCH_DIR=$(ECO_BENCH) \
-  NETLIST=$(FREEZE_DIR)/final.v ODB=$(FREEZE_DIR)/final.odb
-
-FREEZE_STEPS := scan-shift scan-shift-fault targets targets-fault power power-fault \
-  views views-fault four-state four-state-fault mutants
-
-freeze-check-scan-shift freeze-check-scan-shift-fault freeze-check-views freeze-check-views-fault: \
-  freeze-check-%: $(FREEZE_DIR)/final.odb
-	$(FREEZE_MAKE) check-$*
-
-freeze-check-targets freeze-check-targets-fault: freeze-check-%: $(FREEZE_DIR)/final.odb $(FREEZE_DIR)/skew_groups.rpt
-	$(FREEZE_MAKE) check-$*
-
-freeze-check-power: $(FREEZE_DIR)/final.odb $(ECO_DIR)/copy.done
-	$(FREEZE_POWER) bash tests/power/run.sh
-
-freeze-check-power-fault: $(FREEZE_DIR)/final.odb $(ECO_DIR)/copy.done
-	! $(FREEZE_POWER) bash tests/power/run.sh --fault > $(FREEZE_DIR)/power_fault.log 2>&1
-	grep "idle / workload: 100.0%, limit 12%  FAIL" $(FREEZE_DIR)/power_fault.log
-
-freeze-check-four-state: $(ECO_DIR)/copy.done
-	DESIGN_JSON=$(ECO_JSON) FOUR_STATE_DIR=$(FREEZE_DIR)/four_state bash tests/four_state/run.sh
-
-# The bench must fail on each of three freeze mutants of the patched RTL
-freeze-check-mutants:
-	bash tests/freeze/run_mutants.sh
-
-freeze-check-four-state-fault: $(ECO_DIR)/copy.done
-	! DESIGN_JSON=$(ECO_JSON) FOUR_STATE_DIR=$(FREEZE_DIR)/four_state bash tests/four_state/run.sh --fault
-
-# The ECO configuration's sign-off run, with the views of the ECO layout
-FREEZE_SIGNOFF_DIR := build/signoff/ted_freeze
-
-freeze-signoff-command: $(ECO_DIR)/synth.v freeze-views
-	rm -f $(FREEZE_SIGNOFF_DIR)/report.json
-	$(FREEZE_SIGNOFF) -j 8 $(RECORD) --out $(FREEZE_SIGNOFF_DIR)
-	test -s $(FREEZE_SIGNOFF_DIR)/report.json
-
-.PHONY: $(addprefix freeze-check-,$(FREEZE_STEPS)) freeze-signoff-command freeze-signoff
-
-# Steps of make signoff on the ECO
-$(addprefix signoff-freeze-,$(FREEZE_STEPS)): signoff-freeze-%:
-	$(MAKE) --no-print-directory freeze-check-$*
-
-signoff-freeze-command:
-	$(MAKE) --no-print-directory freeze-signoff-command
-
-# The ECO's checks and its sign-off run alone
-freeze-signoff: freeze-views
-	@$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(addprefix freeze-,$(FREEZE_STEPS) command)"
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -582,8 +423,7 @@ freeze-signoff: freeze-views
 # unwritten report fails it. The checks on the placed design never rebuild
 # it, so that a failed placement is not run again for each of them.
 CI_DIR   := build/ci
-CI_STEPS := model four-state four-state-fault place early floorplan floorplan-fault signoff \
-  freeze-model freeze-signoff
+CI_STEPS := model four-state four-state-fault place early floorplan floorplan-fault signoff
 
 ci:
 	@passed=0; failed=0; \
@@ -610,16 +450,6 @@ ci-signoff:
 	  -j 8 --out $(CI_DIR)/signoff
 	test -s $(CI_DIR)/signoff/report.json
 
-# The loop freeze ECO's patched copy: its model tests, and the lock,
-# design and bench checks of the ECO configuration
-ci-freeze-model: $(ECO_DIR)/copy.done
-	python3 -m unittest discover -s $(ECO_DIR)/model
-
-ci-freeze-signoff: $(ECO_DIR)/copy.done
-	rm -f $(CI_DIR)/freeze/report.json
-	$(FREEZE_SIGNOFF) --only lock,design,bench -j 8 --out $(CI_DIR)/freeze
-	test -s $(CI_DIR)/freeze/report.json
-
 ci-four-state:
 	bash tests/four_state/run.sh
 
@@ -644,6 +474,10 @@ ci-floorplan:
 ci-floorplan-fault:
 	test -s $(BUILD_DIR)/3_place.odb
 	$(MAKE) --no-print-directory -o $(BUILD_DIR)/3_place.odb check-floorplan-fault
+
+# The bench must fail on each of the three loop freeze mutants
+ci-mutants:
+	bash tests/freeze/run_mutants.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

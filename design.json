@@ -14,6 +14,7 @@
     "rtl/ted_norm.sv",
     "rtl/ted_atan.sv",
     "rtl/ted_loop.sv",
+    "rtl/ted_version.sv",
     "rtl/ted_apb.sv",
     "rtl/ted_cdc.sv",
     "rtl/ted_ctrl.sv",

@@ -28,6 +28,9 @@ WORD_BITS       = 32
 TP_PHASE_BITS   = 24
 ITERATIONS      = 16
 
+# A frozen loop travels in the descriptor as a KI that no commit accepts.
+KI_FROZEN       = 31
+
 ARCTANGENT_TABLE = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
                     652, 326, 163, 81, 41, 20, 10, 5)
 
@@ -60,6 +63,7 @@ class Config:
     size: int = 64
     kp: int = 2
     ki: int = 6
+    freeze: bool = False
 
     def legal(self):
         return (0 <= self.start < HALF and 1 <= self.size <= 64
@@ -72,12 +76,19 @@ class Config:
 
     def word(self):
         self.check()
-        return (self.ki << 24) | (self.kp << 16) | (self.size << 8) | self.start
+        return ((int(self.freeze) << 31) | (self.ki << 24) | (self.kp << 16)
+                | (self.size << 8) | self.start)
 
     @classmethod
     def from_word(cls, word):
         return cls(start=word & 0x7F, size=(word >> 8) & 0x7F,
-                   kp=(word >> 16) & 0x1F, ki=(word >> 24) & 0x1F).check()
+                   kp=(word >> 16) & 0x1F, ki=(word >> 24) & 0x1F,
+                   freeze=bool((word >> 31) & 1)).check()
+
+    def descriptor_gains(self):
+        """KP and KI as the descriptor of an accepted spectrum carries them."""
+        self.check()
+        return self.kp, KI_FROZEN if self.freeze else self.ki
 
 
 # ------------------------------------------------------------------------------
@@ -244,14 +255,20 @@ def gain_term(error, gain):
 class LoopFilter:
     def __init__(self):
         self.integrator = 0
+        self.word = 0
 
     def update(self, phase, kp, ki):
-        """Return (e, word, tp_phase) for one spectrum phase."""
+        """Return (e, word, tp_phase) for one spectrum phase.
+
+        A spectrum whose descriptor holds KI_FROZEN still gives its word, but
+        the integrator and the word keep their values.
+        """
         check_unsigned(phase, PHASE_BITS, "phase")
         error = wrap_signed(-phase, PHASE_BITS)
-        self.integrator = (self.integrator + gain_term(error, ki)) % (1 << WORD_BITS)
-        word = (self.integrator + gain_term(error, kp)) % (1 << WORD_BITS)
-        return error, word, word >> (WORD_BITS - TP_PHASE_BITS)
+        if ki != KI_FROZEN:
+            self.integrator = (self.integrator + gain_term(error, ki)) % (1 << WORD_BITS)
+            self.word = (self.integrator + gain_term(error, kp)) % (1 << WORD_BITS)
+        return error, self.word, self.word >> (WORD_BITS - TP_PHASE_BITS)
 
 
 # ------------------------------------------------------------------------------
@@ -300,7 +317,7 @@ class TimingErrorDetector:
 
     def process(self, beats, config):
         result = spectrum_phase(beats, config)
-        error, word, tp_phase = self.loop.update(result.phase, config.kp, config.ki)
+        error, word, tp_phase = self.loop.update(result.phase, *config.descriptor_gains())
         self.delivered = (self.delivered + 1) % (1 << 32)
         if result.zero:
             self.zero_determinants = (self.zero_determinants + 1) % (1 << 16)

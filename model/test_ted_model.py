@@ -23,6 +23,12 @@ from ted_model import Config, LoopFilter, TimingErrorDetector
 
 MODEL = Path(__file__).resolve().parent
 
+# A patched copy of the model runs outside the tree, from the project's root,
+# and then finds the committed vectors under the working folder.
+CASES = MODEL.parent / "tests" / "cases"
+if not CASES.is_dir():
+    CASES = Path.cwd() / "tests" / "cases"
+
 # ------------------------------------------------------------------------------
 # Accuracy and lock limits
 # ------------------------------------------------------------------------------
@@ -34,6 +40,7 @@ LOCK_SPECTRA         = 400
 SETTLED_FROM         = 250
 SETTLED_BOUND        = 0.02     # samples
 LOOP_DELAY           = 4        # spectra from a spectrum to its correction
+RELOCK_SPECTRA       = 450      # unfrozen spectra after each freeze
 
 
 def phase_error_lsb(phase, real, imaginary):
@@ -185,6 +192,43 @@ class TestLoopFilter(unittest.TestCase):
                       for block in range(8)]
             self.assertAlmostEqual(numpy.mean(errors) / 65536, delay, delta=0.02)
 
+    def test_freeze_holds_word(self):
+        loop = LoopFilter()
+        held = loop.update(0x1234, kp=0, ki=0)
+        integrator = loop.integrator
+        for phase in (0x8000, 0x7FFF, 0x0001, 0x0000):
+            error, word, tp_phase = loop.update(phase, kp=0, ki=ted_model.KI_FROZEN)
+            self.assertEqual(error, ted_model.wrap_signed(-phase, 16))
+            self.assertEqual((word, tp_phase), held[1:])
+        self.assertEqual(loop.integrator, integrator)
+
+        # the first spectrum after the freeze starts from the held integrator
+        reference = LoopFilter()
+        reference.update(0x1234, kp=0, ki=0)
+        self.assertEqual(loop.update(0x4321, kp=3, ki=7), reference.update(0x4321, kp=3, ki=7))
+
+    def test_freeze_from_reset(self):
+        self.assertEqual(LoopFilter().update(0x4000, kp=2, ki=ted_model.KI_FROZEN), (-0x4000, 0, 0))
+
+    def test_freeze_descriptor(self):
+        self.assertEqual(Config(kp=5, ki=9).descriptor_gains(), (5, 9))
+        self.assertEqual(Config(kp=5, ki=9, freeze=True).descriptor_gains(), (5, ted_model.KI_FROZEN))
+        self.assertFalse(Config(ki=17, freeze=True).legal())
+        frozen = Config(29, 63, kp=3, ki=1, freeze=True)
+        self.assertEqual(frozen.word(), 0x81033F1D)
+        self.assertEqual(Config.from_word(frozen.word()), frozen)
+        self.assertEqual(Config(29, 63, kp=3, ki=1).word(), 0x01033F1D)
+
+    def test_frozen_zero_determinant(self):
+        detector = TimingErrorDetector()
+        zero = ted_model.bins_to_beats([(0, 0)] * 256, [(0, 0)] * 256)
+        detector.loop.integrator = 0x12345678
+        detector.loop.word = 0x9ABCDEF0
+        output = detector.process(zero, Config(kp=0, ki=0, freeze=True))
+        self.assertEqual((output.error, output.tp_phase), (0, 0x9ABCDE))
+        self.assertEqual(detector.loop.integrator, 0x12345678)
+        self.assertEqual((detector.delivered, detector.zero_determinants), (1, 1))
+
     def test_zero_determinant_updates_loop(self):
         detector = TimingErrorDetector()
         zero = ted_model.bins_to_beats([(0, 0)] * 256, [(0, 0)] * 256)
@@ -247,6 +291,19 @@ class TestFraming(unittest.TestCase):
         outputs, _ = TimingErrorDetector().run_stream(stream, 1, configs)
         self.assertEqual([o.spectrum.sums["XX"][0] for o in outputs], [2**21, 2**20])
 
+    def test_freeze_latched_at_first(self):
+        generator = random.Random(4)
+        stream = []
+        for _ in range(3):
+            beats = ted_model.bins_to_beats(random_bins(generator), random_bins(generator))
+            stream += [(1, index == 0, beats[index]) for index in range(16)]
+        configs = [Config(0, 64, kp=0, ki=0)] * 21 + [Config(0, 64, kp=0, ki=0, freeze=True)] * 27
+        outputs, _ = TimingErrorDetector().run_stream(stream, 1, configs)
+        words = [o.word for o in outputs]
+        self.assertNotEqual(words[1], words[0])
+        self.assertEqual(words[2], words[1])
+        self.assertEqual([o.config.freeze for o in outputs], [False, False, True])
+
 
 # ------------------------------------------------------------------------------
 # Closed loop
@@ -259,21 +316,33 @@ class FlippedLoop(LoopFilter):
         return super().update((-phase) % 65536, kp, ki)
 
 
-def closed_loop(loop, offset=0.3):
-    """Residual timing error per spectrum, wrapped to [-0.5, 0.5) samples."""
+def closed_loop_schedule(loop, segments):
+    """Residual per spectrum, wrapped to [-0.5, 0.5) samples, and the outputs.
+
+    Each segment is (spectra, timing offset, freeze).
+    """
     source = channel.Channel(seed=11, modulation="qpsk", dgd_symbols=0.3, dgd_axis=0.5,
                              rotation=(0.7, 0.4), snr_db=20)
     detector = TimingErrorDetector()
     detector.loop = loop
-    config = Config(32, 64, kp=2, ki=6)
     corrections = [0.0] * LOOP_DELAY
     residuals = []
-    for block in range(LOCK_SPECTRA):
-        delay = offset - corrections[-LOOP_DELAY]
-        output = detector.process(source.beats(block, delay), config)
-        corrections.append(ted_model.wrap_signed(output.tp_phase, 24) / 2**24)
-        residuals.append((delay + 0.5) % 1.0 - 0.5)
-    return numpy.array(residuals)
+    outputs = []
+    block = 0
+    for spectra, offset, freeze in segments:
+        config = Config(32, 64, kp=2, ki=6, freeze=freeze)
+        for _ in range(spectra):
+            delay = offset - corrections[-LOOP_DELAY]
+            output = detector.process(source.beats(block, delay), config)
+            corrections.append(ted_model.wrap_signed(output.tp_phase, 24) / 2**24)
+            residuals.append((delay + 0.5) % 1.0 - 0.5)
+            outputs.append(output)
+            block += 1
+    return numpy.array(residuals), outputs
+
+
+def closed_loop(loop, offset=0.3):
+    return closed_loop_schedule(loop, [(LOCK_SPECTRA, offset, False)])[0]
 
 
 class TestClosedLoop(unittest.TestCase):
@@ -288,6 +357,42 @@ class TestClosedLoop(unittest.TestCase):
         residuals = closed_loop(FlippedLoop())
         self.assertGreater(numpy.abs(residuals[SETTLED_FROM:]).min(), 0.2)
 
+    def test_freeze_holds_and_relocks(self):
+        # The offset steps a few spectra into each freeze, so the held loop
+        # must not follow it, and the loop relocks once it runs again.
+        segments = [(LOCK_SPECTRA, 0.3, False),
+                    (3, 0.3, True), (5, 0.1, True),
+                    (RELOCK_SPECTRA, 0.1, False),
+                    (10, 0.1, True), (990, -0.2, True),
+                    (RELOCK_SPECTRA, -0.2, False)]
+        loop = LoopFilter()
+        residuals, outputs = closed_loop_schedule(loop, segments)
+
+        # The integrator pulls the residual in slowly after a step, so a relock
+        # is held to half the settled bound in mean.
+        first = 0
+        frozen_from = 0
+        for spectra, offset, freeze in segments:
+            last = first + spectra
+            if freeze:
+                if first == 0 or not outputs[first - 1].config.freeze:
+                    frozen_from = first
+                held = outputs[frozen_from - 1]
+                for output in outputs[first:last]:
+                    self.assertEqual((output.tp_phase, output.word), (held.tp_phase, held.word))
+                correction = ted_model.wrap_signed(held.tp_phase, 24) / 2**24
+                expected = (offset - correction + 0.5) % 1.0 - 0.5
+                for residual in residuals[max(first, frozen_from + LOOP_DELAY):last]:
+                    self.assertAlmostEqual(residual, expected, places=12)
+            else:
+                settled = residuals[last - (LOCK_SPECTRA - SETTLED_FROM):last]
+                self.assertLess(numpy.abs(settled).max(), SETTLED_BOUND)
+                self.assertLess(abs(settled.mean()), SETTLED_BOUND / 2)
+            first = last
+
+        # the held loop ends the long freeze 0.3 sample off
+        self.assertGreater(abs(residuals[LOCK_SPECTRA + 8 + RELOCK_SPECTRA + 999]), 0.25)
+
 
 # ------------------------------------------------------------------------------
 # Vectors
@@ -296,7 +401,8 @@ class TestClosedLoop(unittest.TestCase):
 class TestVectors(unittest.TestCase):
 
     def test_files_up_to_date(self):
-        result = subprocess.run([sys.executable, str(MODEL / "make_vectors.py"), "--check"],
+        result = subprocess.run([sys.executable, str(MODEL / "make_vectors.py"), "--check",
+                                 "--out", str(CASES)],
                                 capture_output=True, text=True, timeout=120)
         self.assertEqual(result.returncode, 0, result.stderr)
 

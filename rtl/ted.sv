@@ -61,6 +61,7 @@ module ted #(
   logic        clk_core;
 
   logic        shadow_enable;
+  logic        shadow_freeze;
   logic [6:0]  shadow_start;
   logic [6:0]  shadow_size;
   logic [4:0]  shadow_kp;
@@ -86,6 +87,7 @@ module ted #(
   logic [23:0] status_phase;
 
   logic        hold_enable;
+  logic        hold_freeze;
   logic [3:0]  hold_ring_max;
   logic [31:0] hold_spectra;
   logic [15:0] hold_dropped;
@@ -112,6 +114,7 @@ module ted #(
     .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
     .shadow_enable  (shadow_enable),
+    .shadow_freeze  (shadow_freeze),
     .shadow_start   (shadow_start),
     .shadow_size    (shadow_size),
     .shadow_kp      (shadow_kp),
@@ -123,6 +126,7 @@ module ted #(
     .snapshot_ready (snapshot_ready),
     .core_in_reset  (core_in_reset),
     .hold_enable    (hold_enable),
+    .hold_freeze    (hold_freeze),
     .hold_ring_max  (hold_ring_max),
     .hold_spectra   (hold_spectra),
     .hold_dropped   (hold_dropped),
@@ -137,6 +141,7 @@ module ted #(
     .apb_rst         (apb_rst),
     .scan_en         (scan_en),
     .shadow_enable   (shadow_enable),
+    .shadow_freeze   (shadow_freeze),
     .shadow_start    (shadow_start),
     .shadow_size     (shadow_size),
     .shadow_kp       (shadow_kp),
@@ -159,6 +164,7 @@ module ted #(
     .status_zero     (status_zero),
     .status_phase    (status_phase),
     .hold_enable     (hold_enable),
+    .hold_freeze     (hold_freeze),
     .hold_ring_max   (hold_ring_max),
     .hold_spectra    (hold_spectra),
     .hold_dropped    (hold_dropped),

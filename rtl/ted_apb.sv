@@ -24,6 +24,7 @@ module ted_apb #(
 
   // Shadow configuration
   output logic        shadow_enable,
+  output logic        shadow_freeze,
   output logic [6:0]  shadow_start,
   output logic [6:0]  shadow_size,
   output logic [4:0]  shadow_kp,
@@ -39,6 +40,7 @@ module ted_apb #(
 
   // Snapshot from the core
   input  logic        hold_enable,
+  input  logic        hold_freeze,
   input  logic [3:0]  hold_ring_max,
   input  logic [31:0] hold_spectra,
   input  logic [15:0] hold_dropped,
@@ -152,6 +154,7 @@ module ted_apb #(
   always_ff @(posedge shadow_clk) begin
     if (apb_rst) begin
       shadow_enable <= 1'b0;
+      shadow_freeze <= 1'b0;
       shadow_start  <= 7'd0;
       shadow_size   <= 7'd64;
       shadow_kp     <= 5'd2;
@@ -159,6 +162,7 @@ module ted_apb #(
     end else if (shadow_load) begin
       if (sel_ctrl) begin
         shadow_enable <= apb_pwdata[0];
+        shadow_freeze <= apb_pwdata[1];
       end
       if (sel_window) begin
         shadow_start <= apb_pwdata[6:0];
@@ -195,6 +199,7 @@ module ted_apb #(
 
   logic        copy_clk;
   logic        copy_enable;
+  logic        copy_freeze;
   logic [3:0]  copy_ring_max;
   logic [31:0] copy_spectra;
   logic [15:0] copy_dropped;
@@ -213,6 +218,7 @@ module ted_apb #(
   always_ff @(posedge copy_clk) begin
     if (apb_rst) begin
       copy_enable   <= 1'b0;
+      copy_freeze   <= 1'b0;
       copy_ring_max <= 4'd0;
       copy_spectra  <= 32'd0;
       copy_dropped  <= 16'd0;
@@ -220,6 +226,7 @@ module ted_apb #(
       copy_phase    <= 24'd0;
     end else if (snapshot_ready) begin
       copy_enable   <= hold_enable;
+      copy_freeze   <= hold_freeze;
       copy_ring_max <= hold_ring_max;
       copy_spectra  <= hold_spectra;
       copy_dropped  <= hold_dropped;
@@ -248,15 +255,21 @@ module ted_apb #(
   // Read data
   // ==========================================================================
 
+  logic [7:0]  version;
   logic [31:0] read_data;
+
+  ted_version #(.VERSION(8'h02)) u_version (
+    .version (version)
+  );
 
   always_comb begin
     read_data = 32'd0;
     if (sel_id) begin
-      read_data = {16'h7ED0, 8'h01, LANE_COUNT};
+      read_data = {16'h7ED0, version, LANE_COUNT};
     end
     if (sel_ctrl) begin
       read_data[0] = shadow_enable;
+      read_data[1] = shadow_freeze;
     end
     if (sel_window) begin
       read_data[6:0]   = shadow_start;
@@ -273,6 +286,7 @@ module ted_apb #(
       read_data[0]    = copy_enable;
       read_data[1]    = core_reset_seen;
       read_data[2]    = commit_busy;
+      read_data[3]    = copy_freeze;
       read_data[11:8] = copy_ring_max;
     end
     if (sel_spectra) begin

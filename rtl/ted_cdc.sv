@@ -11,6 +11,7 @@ module ted_cdc (
 
   // APB side
   input  logic        shadow_enable,
+  input  logic        shadow_freeze,
   input  logic [6:0]  shadow_start,
   input  logic [6:0]  shadow_size,
   input  logic [4:0]  shadow_kp,
@@ -39,6 +40,7 @@ module ted_cdc (
 
   // Snapshot held for the APB side
   output logic        hold_enable,
+  output logic        hold_freeze,
   output logic [3:0]  hold_ring_max,
   output logic [31:0] hold_spectra,
   output logic [15:0] hold_dropped,
@@ -174,7 +176,11 @@ module ted_cdc (
     end
   end
 
-  // Active configuration, taken from the held shadow registers
+  // Active configuration, taken from the held shadow registers. A frozen
+  // loop is coded as KI = 31, a gain that the commit never accepts, so the
+  // descriptor carries it to the loop filter with no extra bit.
+  localparam logic [4:0] KI_FROZEN = 5'd31;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_enable <= 1'b0;
@@ -187,7 +193,7 @@ module ted_cdc (
       cfg_start  <= shadow_start;
       cfg_size   <= shadow_size;
       cfg_kp     <= shadow_kp;
-      cfg_ki     <= shadow_ki;
+      cfg_ki     <= shadow_freeze ? KI_FROZEN : shadow_ki;
     end
   end
 
@@ -264,6 +270,7 @@ module ted_cdc (
   always_ff @(posedge hold_clk) begin
     if (snapshot_take) begin
       hold_enable   <= cfg_enable;
+      hold_freeze   <= cfg_ki == KI_FROZEN;
       hold_ring_max <= status_ring_max;
       hold_spectra  <= status_spectra;
       hold_dropped  <= status_dropped;

@@ -21,6 +21,7 @@ module ted_loop (
   logic        clk_loop;
   logic        term_valid;
   logic        term_zero;
+  logic        term_freeze;
   logic [15:0] error;
   logic [31:0] error_wide;
   logic [4:0]  shift_p;
@@ -38,6 +39,10 @@ module ted_loop (
     .gated_clk   (clk_loop)
   );
 
+  // A spectrum that carries KI = 31 is frozen. It still gives its word, but
+  // the integrator and the phase keep their values.
+  localparam logic [4:0] KI_FROZEN = 5'd31;
+
   // Error and gain terms
   assign error      = -atan_phase;
   assign error_wide = {{16{error[15]}}, error};
@@ -53,9 +58,10 @@ module ted_loop (
   end
 
   always_ff @(posedge clk_loop) begin
-    term_p    <= error_wide << shift_p;
-    term_i    <= error_wide << shift_i;
-    term_zero <= atan_zero;
+    term_p      <= error_wide << shift_p;
+    term_i      <= error_wide << shift_i;
+    term_zero   <= atan_zero;
+    term_freeze <= atan_ki == KI_FROZEN;
   end
 
   // Integrator and output word
@@ -70,7 +76,7 @@ module ted_loop (
     end else begin
       tp_valid <= term_valid;
       zero_det <= term_valid & term_zero;
-      if (term_valid) begin
+      if (term_valid && !term_freeze) begin
         integ    <= integ_next;
         tp_phase <= 24'((integ + term_i + term_p) >> 8);
       end

@@ -12,6 +12,7 @@ package ted_ref_pkg;
 
   typedef struct packed {
     logic       enable;
+    logic       freeze;
     logic [6:0] start;
     logic [6:0] size;
     logic [4:0] kp;
@@ -32,7 +33,7 @@ package ted_ref_pkg;
     bit     zero;
   } detail_t;
 
-  localparam config_t RESET_CONFIG = '{enable: 1'b0, start: 7'd0, size: 7'd64, kp: 5'd2, ki: 5'd6};
+  localparam config_t RESET_CONFIG = '{enable: 1'b0, freeze: 1'b0, start: 7'd0, size: 7'd64, kp: 5'd2, ki: 5'd6};
 
   localparam int ANGLE [16] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
                                 652, 326, 163, 81, 41, 20, 10, 5};
@@ -232,6 +233,15 @@ package ted_ref_pkg;
     integrator = integrator + gain_term(error, ki);
     word = integrator + gain_term(error, kp);
     return word[31:8];
+  endfunction
+
+  // A frozen spectrum repeats the last word and leaves the integrator alone
+  function automatic logic [23:0] loop_word(logic [15:0] phase, config_t value, logic [23:0] last_word,
+                                            inout logic [31:0] integrator);
+    if (value.freeze) begin
+      return last_word;
+    end
+    return loop_step(phase, int'(value.kp), int'(value.ki), integrator);
   endfunction
 
 endpackage

@@ -337,7 +337,7 @@ module ctrl_tb;
     wait_core_ready();
 
     // Reset values
-    expect_read(ADDR_ID,     32'h7ED0_0104, "ID");
+    expect_read(ADDR_ID,     32'h7ED0_0204, "ID");
     expect_read(ADDR_CTRL,   32'h0000_0000, "CTRL reset");
     expect_read(ADDR_WINDOW, 32'h0040_0000, "WINDOW reset");
     expect_read(ADDR_GAIN,   32'h0000_0602, "GAIN reset");
@@ -347,14 +347,14 @@ module ctrl_tb;
     // Field masks
     write(ADDR_CTRL, 32'hFFFF_FFFF);
     check(!error && waits == 0, "CTRL write completes at once");
-    expect_read(ADDR_CTRL, 32'h0000_0001, "CTRL mask");
+    expect_read(ADDR_CTRL, 32'h0000_0003, "CTRL mask");
     write(ADDR_WINDOW, 32'hFFFF_FFFF);
     expect_read(ADDR_WINDOW, 32'h007F_007F, "WINDOW mask");
     write(ADDR_GAIN, 32'hFFFF_FFFF);
     expect_read(ADDR_GAIN, 32'h0000_1F1F, "GAIN mask");
     write(ADDR_ID, 32'h0);
     check(!error, "ID write ignored without error");
-    expect_read(ADDR_ID, 32'h7ED0_0104, "ID read only");
+    expect_read(ADDR_ID, 32'h7ED0_0204, "ID read only");
 
     // Unmapped addresses
     read(12'h024);
@@ -645,7 +645,7 @@ module ctrl_tb;
         wait (!apb_rst);
       end
     join
-    check(!error && read_data == 32'h7ED0_0104 && waits > 0, "ID read completes right after APB reset");
+    check(!error && read_data == 32'h7ED0_0204 && waits > 0, "ID read completes right after APB reset");
     pulse_presetn();
     wait (apb_rst);
     @(negedge apb_rst);
@@ -680,7 +680,7 @@ module ctrl_tb;
         presetn = 1'b1;
       end
     join
-    check(!error && read_data == 32'h7ED0_0104, "transfer completes after APB reset");
+    check(!error && read_data == 32'h7ED0_0204, "transfer completes after APB reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

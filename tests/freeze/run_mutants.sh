@@ -1,6 +1,6 @@
 #!/bin/bash
 # =============================================================================
-# run_mutants.sh  Loop freeze mutants against the patched testbench
+# run_mutants.sh  Loop freeze mutants against the testbench
 # =============================================================================
 
 set -euo pipefail
@@ -28,12 +28,12 @@ fail() {
 for tool in signoff patch python3 verilator diff; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
-for file in eco/rtl.patch eco/tb.patch eco/model.patch eco/design.json signoff/ted_freeze.toml "${mutants[@]}"; do
+for file in design.json signoff/ted.toml "${mutants[@]}"; do
   [ -s "$file" ] || fail "$file missing or empty"
 done
 
 # -----------------------------------------------------------------------------
-# One patched copy with its own design file and configuration
+# One copy with its own design file and configuration
 # -----------------------------------------------------------------------------
 
 make_copy() {
@@ -42,9 +42,6 @@ make_copy() {
   rm -rf "$copy"
   mkdir -p "$copy"
   cp -r rtl tb model "$copy/"
-  for eco in eco/rtl.patch eco/tb.patch eco/model.patch; do
-    patch -s -p1 --fuzz=0 -d "$copy" < "$eco" || fail "$eco does not apply in $copy"
-  done
   if [ -n "$mutant" ]; then
     cp -r "$copy/rtl" "$copy/rtl_unmutated"
     patch -s -p1 --fuzz=0 -d "$copy" < "$mutant" || fail "$mutant does not apply in $copy"
@@ -56,22 +53,23 @@ make_copy() {
 
   python3 - "$copy" <<'EOF' || fail "cannot write $copy/design.json"
 import json
+import os
 import sys
 
 copy = sys.argv[1]
-with open("eco/design.json") as handle:
-    text = handle.read()
-if "build/eco/" not in text:
-    sys.exit("eco/design.json names no build/eco/ file")
-design = json.loads(text.replace("build/eco/", copy + "/"))
+with open("design.json") as handle:
+    design = json.load(handle)
+design["files"] = [f"{copy}/{name}" for name in design["files"]]
+design["bench"]["files"] = [f"{copy}/{name}" for name in design["bench"]["files"]]
+design["model"] = f"{copy}/{design['model']}"
 for name in design["files"] + design["bench"]["files"] + [design["model"]]:
-    if not name.startswith(copy + "/"):
-        sys.exit(f"eco/design.json names {name} outside the patched copy")
+    if not os.path.isfile(name):
+        sys.exit(f"design.json names {name}, which the copy lacks")
 with open(f"{copy}/design.json", "w") as handle:
     json.dump(design, handle, indent=2)
 EOF
 
-  sed "s#^design *= *\"eco/design.json\"#design   = \"$copy/design.json\"#" signoff/ted_freeze.toml > "$copy/bench.toml"
+  sed "s#^design *= *\"design.json\"#design   = \"$copy/design.json\"#" signoff/ted.toml > "$copy/bench.toml"
   grep -q "^design   = \"$copy/design.json\"" "$copy/bench.toml" || fail "no design line replaced in $copy/bench.toml"
 }
 

@@ -28,6 +28,13 @@ placement database of run 27 (release 1.0.1).
 Every figure of this page comes from run 34 at commit e4b1df7 (release
 1.2), unless a sentence or row names another run.
 
+Release 2.0 is in progress and has no layout yet. The tree holds release
+1.2's RTL, model and testbench as sources (the loop freeze is no longer
+an ECO), the eight ID.VERSION bits from paired tie cells (ID still reads
+0x7ED00204), and no ECO configuration. Release 1.2 builds from commit
+e4b1df7 and release 1.1 from commit 54c3c69, each with `make signoff` in
+a clean clone of its own commit.
+
 Release 1.2 is commit e4b1df7 and run 34
 ([runs/34_release_1_2.rst](runs/34_release_1_2.rst), notes in
 [doc/release_1.2.rst](doc/release_1.2.rst)). It adds the loop freeze
@@ -297,7 +304,7 @@ Other targets:
 | `make global-route`, `route`, `eco`, `final`, `gds` | Routing, the ECO on the routed database, fill and final views, the GDS stream |
 | `make views` | Hand-off views under `build/ted/views`: Liberty for each mode at SS, TT and FF (one corner a session, no driving cells), the abstract LEF, the hand-off SDC of each mode, the netlists with and without supply pins, the SPEF and the GDS |
 | `make check-views` | The Liberty models against flat timing at SS and FF in both modes, the LEF against the final database; with a `-fault` case that must fail |
-| `make signoff` | Builds the GDS and views of release 1.1 and of the ECO, then runs both sign-off configurations and the project's checks on both layouts |
+| `make signoff` | Builds the GDS and views, then runs the project's checks (the three loop freeze mutants among them) and the sign-off command |
 | `make release-views` | Copies the Liberty models, the LEF and the hand-off SDC of a build into `views/` |
 | `make release-manifest` | Size and SHA-256 of every hand-off file of a build (`build/ted/views/manifest.txt`) |
 | `make power-report RUN=N` | The power report of a build (`build/ted/power_report.rst`, committed as `doc/power.rst`); with `BEFORE=DIR BEFORE_RUN=M` it adds a table against an earlier run's build |
@@ -306,11 +313,7 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-scan-shift`, `check-targets`, `check-power` | Scan shift simulation, gating, SLVT and clock tree targets, idle and tracking power ratios; each with a `-fault` case that must fail |
-| `make ci` | Model tests, lock, design, bench, coverage and mutant checks, four-state run, flow through placement, early sign-off, floorplan check, each check with its fault case; the patched copy's model tests and the ECO configuration's lock, design and bench |
-| `make eco-copy`, `eco-synth` | The patched copy in `build/eco` and its synthesis |
-| `make freeze`, `freeze-views` | The ECO layout in `build/freeze` from release 1.1's routed database, and its views |
-| `make freeze-signoff` | The project's checks on the ECO layout and `signoff run signoff/ted_freeze.toml` |
-| `make freeze-release-views` | Copies the ECO build's Liberty models, LEF and SDC into `views/freeze` |
+| `make ci` | Model tests, lock, design, bench, coverage and mutant checks, four-state run, flow through placement, early sign-off, floorplan check, each check with its fault case |
 | `bash tests/fetch_schedule/run.sh` | Cycle simulation of the read schedule |
 | `bash tests/back/run.sh`, `bash tests/ctrl/run.sh` | Unit benches |
 | `bash tests/four_state/run.sh` | Four-state power-up run in Icarus |
