@@ -43,7 +43,7 @@ $(BUILD_DIR)/synth.inputs: FORCE
 	$(call stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL),CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS))
 
 $(BUILD_DIR)/2_1_floorplan.inputs: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,flow/floorplan.tcl flow/platform.tcl $(BUILD_DIR)/synth.v)
+	$(call stamp,flow/floorplan.tcl flow/platform.tcl constraints/ted_footprint.def $(BUILD_DIR)/synth.v)
 
 $(BUILD_DIR)/2_2_scan.inputs: $(BUILD_DIR)/2_1_floorplan.odb FORCE
 	$(call stamp,flow/scan_swap.tcl $(BUILD_DIR)/2_1_floorplan.odb)
@@ -211,6 +211,15 @@ release-manifest:
 	  printf '%s %s %s\n' "$$file" "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -d' ' -f1)"; \
 	done > manifest.txt
 	cat $(VIEWS)/manifest.txt
+
+# Outline, rows, tracks, SRAM places and pins of release 1.2, which the
+# floorplan and the sign-off run's frozen check hold the layout to. It was
+# written once from run 34's final DEF (FOOTPRINT_DEF) and is not rebuilt.
+.PHONY: footprint
+footprint:
+	test -s "$(FOOTPRINT_DEF)" || { echo "footprint: FOOTPRINT_DEF missing"; exit 1; }
+	python3 flow/footprint.py $(FOOTPRINT_DEF) constraints/ted_footprint.def \
+	  "the final DEF of release 1.2 (run 34)" fakeram7_64x256
 
 # ---------------------------------------------------------------------------
 # Pictures

@@ -47,33 +47,16 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area / $micron / $micron}]
 set sram_area [expr {$sram_area / $micron / $micron}]
 
-set utilization 0.54
-set aspect      1.4
-set core_area   [expr {($cell_area + $sram_area) / $utilization}]
-
-# The core sits 1.08 um (four rows) inside the die, so that the outer
-# followpins and their stacks to M9 lie inside it. The die keeps the aspect
-# ratio, and the core height is a whole number of rows that puts the north
-# core edge on an M4 track, so that the upper SRAMs are flush with it and on
-# the track grid alike.
-set margin     1.08
-set row_height 0.27
-set site_width 0.054
-set m4_pitch   0.048
-
-set width  [expr {(-0.8 * $margin + sqrt(0.64 * $margin ** 2 + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-set target [expr {($aspect * $width + 0.8 * $margin) / $row_height}]
-set rows   0
-for {set count [expr {int($target) - 8}]} {$count <= int($target) + 8} {incr count} {
-  set north [expr {round(($margin + $count * $row_height) * $micron)}]
-  if {$north % round($m4_pitch * $micron) == 0 && abs($count - $target) < abs($rows - $target)} {
-    set rows $count
-  }
-}
-set height      [expr {$rows * $row_height}]
-set die_height  [expr {$height + 2 * $margin}]
-set die_width   [expr {round($die_height / $aspect / $site_width) * $site_width}]
+# Release 2.0 keeps release 1.2's die and core, so that it drops into a chip
+# closed on release 1.2. The core sits 1.08 um (four rows) inside the die,
+# so that the outer followpins and their stacks to M9 lie inside it, and its
+# north edge lies on an M4 track, so that the upper SRAMs are flush with it
+# and on the track grid alike.
+set margin      1.08
+set die_width   141.156
+set die_height  197.640
 set width       [expr {$die_width - 2 * $margin}]
+set height      [expr {$die_height - 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -130,11 +113,6 @@ place_sram [find_sram *u_mem_ay*] $west_x $lower_y R180
 place_sram [find_sram *u_mem_bx*] $east_x $upper_y R0
 place_sram [find_sram *u_mem_by*] $east_x $lower_y MX
 
-set column_bottom $die_height
-foreach inst $srams {
-  set column_bottom [expr {min($column_bottom, double([[$inst getBBox] yMin]) / $micron)}]
-}
-
 # ---------------------------------------------------------------------------
 # Keep-outs and taps
 # ---------------------------------------------------------------------------
@@ -155,60 +133,47 @@ tapcell \
 # Pins
 # ---------------------------------------------------------------------------
 
-proc ports {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
+# Every signal pin takes its layer, shape and place from release 1.2's
+# footprint (constraints/ted_footprint.def, written from its final
+# database), so that the pin order and the tracks under each pin stay as the
+# chip was closed with. The rules that first placed them are in the
+# specification.
+set footprint constraints/ted_footprint.def
+set channel [open $footprint]
+set pin ""
+set placed 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*- (\S+) \+ NET \S+ .*\+ USE SIGNAL} $line -> name]} {
+    set pin $name
+    set layer ""
+  } elseif {$pin ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+    set size [list [expr {($x2 - $x1) / double($micron)}] [expr {($y2 - $y1) / double($micron)}]]
+    set offset [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+  } elseif {$pin ne "" && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+    if {$layer eq "" || $orient ne "N"} {
+      error "floorplan: pin $pin in $footprint has no layer or is turned ($orient)"
     }
+    if {[$block findBTerm $pin] eq "NULL"} {
+      error "floorplan: $footprint names $pin, which the netlist lacks"
+    }
+    set centre [list [expr {($x + [lindex $offset 0]) / double($micron)}] \
+      [expr {($y + [lindex $offset 1]) / double($micron)}]]
+    place_pin -pin_name $pin -layer $layer -location $centre -pin_size $size
+    incr placed
+    set pin ""
   }
-  return $names
 }
+close $channel
 
-# Clock and core reset at the middle of the south edge. The clock pin sits
-# on the M5 track nearest the middle, since an off-track pin stood 18 nm
-# from its neighbour and broke M5.S.1 (run 10).
-set m5_pitch  0.048
-set m5_offset 0.012
-set middle [expr {$m5_offset + round(($die_width / 2 - $m5_offset) / $m5_pitch) * $m5_pitch}]
-set clock_pin_length 0.192
-place_pin -pin_name clk -layer M5 -location [list $middle [expr {$clock_pin_length / 2}]] \
-  -pin_size [list 0.024 $clock_pin_length]
-set_io_pin_constraint -pin_names [ports rst_n] \
-  -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}]
-
-# Spectrum bus along the whole west edge, in bit order from the south. The
-# pins beside the west column are on M6, above the SRAM's obstruction (M1
-# to M4), so that they run straight over it into the channel; those below
-# the column are on M4.
-set spectrum_pins [concat [ports sp_valid] [ports sp_first] [lsort -dictionary [ports sp_data*]]]
-set step [expr {($die_height - 2 * $margin) / [llength $spectrum_pins]}]
-set y    [expr {$margin + $step / 2}]
-foreach name $spectrum_pins {
-  if {$y < $column_bottom} {
-    set layer M4
-  } else {
-    set layer M6
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    incr signal_ports
   }
-  set tracks     [[$block findTrackGrid [[$db getTech] findLayer $layer]] getGridY]
-  set first      [expr {double([lindex $tracks 0]) / $micron}]
-  set pitch      [expr {double([lindex $tracks 1]) / $micron - $first}]
-  set pin_y      [expr {$first + round(($y - $first) / $pitch) * $pitch}]
-  set pin_width  [expr {double([[[$db getTech] findLayer $layer] getWidth]) / $micron}]
-  place_pin -pin_name $name -layer $layer -location [list 0.042 $pin_y] -pin_size [list 0.084 $pin_width]
-  set y [expr {$y + $step}]
 }
-
-# Timing phase on the east edge below the east column
-set_io_pin_constraint -pin_names [ports tp_*] -region right:0-[expr {$column_bottom - $halo_y}]
-
-# APB west of the clock, scan east of it, both on the south edge
-set_io_pin_constraint -pin_names [concat [ports pclk] [ports presetn] [ports apb_*]] \
-  -region bottom:0-[expr {$middle - 4}]
-set_io_pin_constraint -pin_names [ports scan_*] \
-  -region bottom:[expr {$middle + 4}]-$die_width
-
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+if {$placed != $signal_ports} {
+  error "floorplan: $footprint places $placed pins of $signal_ports signal ports"
+}
 
 # ---------------------------------------------------------------------------
 # Report

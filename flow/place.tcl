@@ -173,6 +173,48 @@ foreach inst [$block getInsts] {
 set names_repaired [cell_names]
 
 # ---------------------------------------------------------------------------
+# Version tie pairs
+# ---------------------------------------------------------------------------
+
+# Each ID.VERSION bit has a high and a low tie cell, and only one drives the
+# read logic. The other is moved beside it, so that a new version is one
+# short metal change a bit.
+set tie_pairs 0
+foreach high [$block getInsts] {
+  # The database keeps the brackets of a flattened name escaped
+  if {![regexp {^(u_apb\.u_version\.g_bit\\\[\d+\\\])\.u_high$} [$high getName] -> bit]} {
+    continue
+  }
+  set low [$block findInst $bit.u_low]
+  if {$low eq "NULL"} {
+    error "place: $bit has no low tie cell"
+  }
+  set driving {}
+  foreach tie [list $high $low] {
+    set net NULL
+    foreach pin [$tie getITerms] {
+      if {[$pin isOutputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      lappend driving $tie
+    }
+  }
+  if {[llength $driving] != 1} {
+    error "place: $bit has [llength $driving] driving tie cells, not one"
+  }
+  set used [lindex $driving 0]
+  set spare [expr {$used eq $high ? $low : $high}]
+  lassign [$used getLocation] x y
+  $spare setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+  incr tie_pairs
+}
+if {$tie_pairs != 8} {
+  error "place: $tie_pairs version tie pairs, not 8"
+}
+
+# ---------------------------------------------------------------------------
 # Detailed placement
 # ---------------------------------------------------------------------------
 

@@ -16,6 +16,18 @@ odb   = "build/ted/$layout.odb"
 gds   = "build/ted/final.gds"
 
 # ---------------------------------------------------------------------------
+# Footprint
+# ---------------------------------------------------------------------------
+
+# Release 2.0 replaces release 1.2 in a chip closed on it. The reference is
+# release 1.2's outline, rows, SRAMs and pins, written from its final DEF by
+# flow/footprint.py.
+[frozen]
+start  = "constraints/ted_footprint.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "drop-in replacement for release 1.2: ports, pin shapes, pin order, die and core unchanged"
+
+# ---------------------------------------------------------------------------
 # Supply
 # ---------------------------------------------------------------------------
 
