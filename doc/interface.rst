@@ -219,8 +219,14 @@ CTRL, WINDOW and GAIN read back the shadow set, not the active configuration.
 The active enable and freeze bits are read in STATUS. The counters behind
 SPECTRA, EVENTS and RING_MAX count from the last core reset.
 
-ID reads 0x7ED00204 at four lanes. Release 1.1 has VERSION 01 (ID 0x7ED00104
-at four lanes) and no FREEZE field, and its CTRL[1] and STATUS[3] read 0.
+ID reads 0x7ED00204 at four lanes in releases 1.2 and 2.0, whose registers
+and behaviour are the same. Release 1.1 has VERSION 01 (ID 0x7ED00104 at four
+lanes) and no FREEZE field, and its CTRL[1] and STATUS[3] read 0.
+
+From release 2.0 on, each VERSION bit is driven by one of a pair of tie cells
+placed side by side, one high and one low, so that a metal-only revision
+can change VERSION by one connection a bit. The integration notes list the
+cells.
 
 5.3 Commit
 ----------

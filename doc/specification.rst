@@ -942,8 +942,19 @@ outline is computed as if it had been done.
    H      = 1.4 W
 
 With the estimate of about 6,500 um2 of cells and 6,224 um2 of SRAM, the core
-is about 130 um by 182 um. The outline is computed from the first synthesis
-(section 13).
+is about 130 um by 182 um. Releases 1.0 to 1.2 computed the outline from the
+synthesis of their own RTL, and release 1.2 has a die of 141.156 um by 197.640
+um with a core of 138.996 um by 195.480 um, inset 1.08 um.
+
+Release 2.0 replaces release 1.2 in a chip that was closed on it, so its die
+and core are fixed at release 1.2's figures and are no longer computed from
+synthesis. Its rows, SRAM places and orientations, signal pins (shape, layer,
+edge and order), M8 and M9 straps and supply pins equal release 1.2's. The
+reference is release 1.2's footprint (``constraints/ted_footprint.def``),
+which holds the die, rows, tracks, SRAMs and pins of run 34's final database
+and is generated from it by ``flow/footprint.py``. The floorplan places every
+signal pin from it, and the sign-off configuration's frozen check holds ports,
+pins, pin order and outline to it.
 
 10.2 SRAMs
 ----------
@@ -1001,7 +1012,10 @@ The next table gives the pin edges. Signals route on M1 to M7.
    ======================  =====  ========================================
 
 The ``sp_*`` pins that lie beside the west column use M6, which passes above
-the SRAM obstruction (M1 to M4).
+the SRAM obstruction (M1 to M4). ``clk`` sits on the M5 track nearest the
+middle of the south edge, since an off-track pin broke M5.S.1 in run 10. From
+release 2.0 on, every pin is placed from release 1.2's footprint (section
+10.1), so these rules describe how release 1.2 placed them.
 
 11 Power grid
 =============

@@ -6,18 +6,32 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/back}
-gate=${CLOCK_GATE:-$build/ted_clock_gate.sv}
 rtl=$root/rtl
 bench=$root/tests/back
 status=0
 total_passed=0
 total_failed=0
 
-if [ ! -f "$gate" ]; then
-  echo "missing clock gate model $gate"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+# Behavioural ICG for these benches only: the latch is open while CLK is
+# low and the gated clock is CLK AND the latch.
+mkdir -p "$build"
+cat > "$build/ICGx1_ASAP7_75t_L.sv" <<'MODEL'
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic latched;
+  always_latch begin
+    if (!CLK) begin
+      latched = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & latched;
+endmodule
+MODEL
+gate="$build/ICGx1_ASAP7_75t_L.sv $rtl/ted_clock_gate.sv"
 
 run_bench() {
   local name=$1
@@ -29,7 +43,7 @@ run_bench() {
   mkdir -p "$dir"
   if ! verilator --binary --timing -j 4 -Wno-fatal --assert -Wno-WIDTH \
        --top-module "$top" --Mdir "$dir/obj" -o "$top" "$@" \
-       "$gate" "$bench/back_model_pkg.sv" >"$dir/build.log" 2>&1; then
+       $gate "$bench/back_model_pkg.sv" >"$dir/build.log" 2>&1; then
     echo "$name: build failed, see $dir/build.log"
     total_failed=$((total_failed + 1))
     status=1
@@ -59,10 +73,9 @@ run_bench() {
 
 # Lint of every back-end unit
 lint_log=$build/lint.log
-mkdir -p "$build"
 : >"$lint_log"
 for unit in ted_lane ted_accum ted_det ted_norm ted_atan ted_loop; do
-  if verilator --lint-only -Wall --top-module "$unit" "$gate" "$rtl/$unit.sv" >>"$lint_log" 2>&1; then
+  if verilator --lint-only -Wall --top-module "$unit" $gate "$rtl/$unit.sv" >>"$lint_log" 2>&1; then
     total_passed=$((total_passed + 1))
   else
     echo "lint: $unit failed, see $lint_log"
