@@ -22,7 +22,7 @@ RTL := $(shell printf '%s\n' 'package require json' \
   'puts [join [dict get [json::json2dict [read $$channel]] files]]' | tclsh)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place scan cts global-route route eco final gds views picture early check-floorplan check-floorplan-fault check-scan-shift check-scan-shift-fault check-targets check-targets-fault check-power check-power-fault check-views check-views-fault breakdown signoff clean FORCE
+.PHONY: synth floorplan pdn place scan cts global-route route eco final gds views picture early check-floorplan check-floorplan-fault check-scan-shift check-scan-shift-fault check-targets check-targets-fault check-spares check-spares-fault check-power check-power-fault check-views check-views-fault breakdown signoff clean FORCE
 .PHONY: ci ci-model ci-signoff ci-four-state ci-four-state-fault ci-place ci-early ci-floorplan ci-floorplan-fault ci-mutants
 
 # ---------------------------------------------------------------------------
@@ -55,7 +55,7 @@ $(BUILD_DIR)/3_place.inputs: $(BUILD_DIR)/2_3_pdn.odb FORCE
 	$(call stamp,flow/place.tcl flow/platform.tcl flow/mirror.tcl constraints/ted.sdc $(BUILD_DIR)/2_3_pdn.odb,SIGNOFF_MODE=$(PLACE_MODE))
 
 $(BUILD_DIR)/4_1_scan.inputs: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,flow/scan_stitch.tcl flow/mirror.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/3_place.odb,SIGNOFF_MODE=$(LATE_MODE))
+	$(call stamp,flow/scan_stitch.tcl flow/spares.tcl flow/mirror.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/3_place.odb,SIGNOFF_MODE=$(LATE_MODE))
 
 $(BUILD_DIR)/4_2_cts.inputs: $(BUILD_DIR)/4_1_scan.odb FORCE
 	$(call stamp,flow/cts.tcl flow/clock_procs.tcl flow/useful_skew.tcl flow/mirror.tcl flow/corners.tcl constraints/ted.sdc $(BUILD_DIR)/4_1_scan.odb,SIGNOFF_MODE=$(LATE_MODE))
@@ -345,11 +345,32 @@ check-targets-fault: $(BUILD_DIR)/final.odb
 	grep "FAIL flops behind clock gates" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL SLVT cells" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL clk mean insertion delay, slow" $(BUILD_DIR)/check_targets_fault.log
+	grep "FAIL clk mean off release 1.2, fast" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL clk balanced spread, slow" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL .* offset off plan, slow" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL skew group .* has [0-9]* registers" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL cannot measure: .*skew_groups_fault.rpt line [0-9]* unparsed" $(BUILD_DIR)/check_targets_fault.log
 	grep "FAIL u_ring.u_mem_by.u_ram off clk mean, slow" $(BUILD_DIR)/check_targets_fault.log
+
+# Spare groups of the final database: contents, ties, unloaded outputs,
+# no clock or chain net, and the distance from every row site to a group.
+# SPARES_DB names another stage's database. The fault case deletes a group,
+# swaps a spare gate, puts a spare input on a logic net and clocks a spare
+# flop, and the check must name each fault.
+SPARES_DB ?= $(BUILD_DIR)/final.odb
+
+check-spares: $(BUILD_DIR)/final.odb
+	SPARES_DB=$(SPARES_DB) $(OPENROAD) flow/check_spares.tcl
+
+check-spares-fault: $(BUILD_DIR)/final.odb
+	! CHECK_FAULT=tests/cases/spares_fault.tcl SPARES_DB=$(SPARES_DB) $(OPENROAD) \
+	  flow/check_spares.tcl > $(BUILD_DIR)/check_spares_fault.log 2>&1
+	grep "^FAIL spare groups .*missing: g02_03" $(BUILD_DIR)/check_spares_fault.log
+	grep "^FAIL row coverage " $(BUILD_DIR)/check_spares_fault.log
+	grep "^FAIL group contents .*g07_00 (xor2 1 XNOR2x1_ASAP7_75t_L, not 1 XOR2x1" $(BUILD_DIR)/check_spares_fault.log
+	grep "^FAIL tied inputs .*spare_g05_01_nand2_0/A" $(BUILD_DIR)/check_spares_fault.log
+	grep "^FAIL clock nets .*spare_g06_01_flop_1/CLK" $(BUILD_DIR)/check_spares_fault.log
+	grep "^FAIL spare map .*g02_03" $(BUILD_DIR)/check_spares_fault.log
 
 # Liberty models against flat timing at SS and FF in both modes, and the
 # LEF against the final database. The fault case writes a slow functional
@@ -414,7 +435,7 @@ signoff-command:
 	$(SIGNOFF) -j 8 $(RECORD) --out $(SIGNOFF_DIR)
 	test -s $(SIGNOFF_DIR)/report.json
 
-LATE_CHECKS := scan-shift scan-shift-fault targets targets-fault power power-fault views views-fault
+LATE_CHECKS := scan-shift scan-shift-fault targets targets-fault spares spares-fault power power-fault views views-fault
 EARLY_CHECKS := four-state four-state-fault floorplan floorplan-fault mutants
 
 $(addprefix signoff-,$(LATE_CHECKS)): signoff-%:

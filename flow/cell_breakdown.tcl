@@ -147,6 +147,7 @@ proc name_kind {name} {
     {_ram_clock_[0-9]+$}          sram_clock
     {_skew_[0-9]+$}               skew
     {_(re)?pad_[0-9]+$}           pad
+    {_root_trim_[0-9]+$}          trim
     {^hold[0-9]+$}                hold
     {^rebuffer[0-9]+$}            rebuffer
     {^split[0-9]*$}               rebuffer
@@ -156,6 +157,7 @@ proc name_kind {name} {
     {^(input|output)[0-9]+$}      port
     {^scan_in_buffer_[0-9]+$}     scan_in
     {^scan_(en|mode)_port_buffer$} scan_control
+    {^spare_}                     spare
   } {
     if {[regexp $pattern $name]} {
       return $kind
@@ -281,7 +283,7 @@ expect "clock-stage hold buffers" [count $added 4_2_cts.hold] \
   [report_value $build/cts.rpt "hold buffers"]
 expect "clock tree cells" [expr {[count $added 4_2_cts.tree] + [count $added 4_2_cts.load] \
   + [count $added 4_2_cts.delay] + [count $added 4_2_cts.sram_clock] \
-  + [count $added 4_2_cts.split] + [count $added 4_2_cts.pad]}] \
+  + [count $added 4_2_cts.split] + [count $added 4_2_cts.pad] + [count $added 4_2_cts.trim]}] \
   [report_value $build/cts.rpt "clock tree cells"]
 expect "SRAM clock buffers" [count $added 4_2_cts.sram_clock] \
   [report_value $build/cts.rpt "SRAM clock buffers"]
@@ -544,6 +546,7 @@ set rows {
   4_2_cts.sram_clock  "Clock stage, SRAM clock buffers (*_ram_clock_N)"
   4_2_cts.pad         "Clock stage, early-gate pads (*_pad_N, *_repad_N)"
   4_2_cts.split       "Clock stage, leaf split copies (*_split)"
+  4_2_cts.trim        "Clock stage, root trim cells (*_root_trim_N)"
   4_2_cts.skew        "Clock stage, useful-skew buffers (*_skew_N)"
   4_2_cts.rebuffer    "Clock stage, setup repair, rebuffering"
   4_2_cts.clone       "Clock stage, setup repair, cloning"
@@ -556,7 +559,7 @@ set rows {
   6_1_eco.hold        "ECO, hold repair"
 }
 
-set known_steps [concat synthesis [dict keys $rows]]
+set known_steps [concat synthesis [dict keys $rows] 4_1_scan.spare]
 dict for {step number} $kept {
   if {$step ni $known_steps} {
     fail "cells of step $step have no row in the report"
@@ -585,6 +588,13 @@ dict for {step label} $rows {
   lappend lines [format "%-56s %8d %8d" $label [count $added $step] [count $kept $step]]
   incr total [count $kept $step]
 }
+lappend lines [string repeat - 74]
+lappend lines [format "%-56s %8s %8d" "Functional cells" "" $total]
+
+# Spare groups lie outside the logic and count apart
+lappend lines [format "%-56s %8d %8d" "Scan stitching, spare cells (spare_*)" \
+  [count $added 4_1_scan.spare] [count $kept 4_1_scan.spare]]
+incr total [count $kept 4_1_scan.spare]
 lappend lines [string repeat - 74]
 lappend lines [format "%-56s %8s %8d" "Total" "" $total]
 if {$total != $final_cells} {

@@ -203,13 +203,19 @@ expect {$top_level > 0 && $top_level <= $m7_level} "signal routing reaches level
 # Scan
 # ---------------------------------------------------------------------------
 
+# Spare flops, which the scan stage adds tied off, are counted apart
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops  0
+set spare_flops 0
 set plain_flops 0
 set loose_pins  0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+      incr spare_flops
+    }
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
     if {[[$inst findITerm SE] getNet] ne $scan_enable} {
       incr loose_pins
@@ -293,7 +299,7 @@ foreach kind {POWER GROUND} {
 foreach failure $failures {
   puts "check_floorplan: FAIL $failure"
 }
-puts "check_floorplan: $passed passed, [llength $failures] failed, $scan_flops scan flops"
+puts "check_floorplan: $passed passed, [llength $failures] failed, $scan_flops scan flops, $spare_flops spare flops"
 if {[llength $failures] > 0} {
   exit 1
 }

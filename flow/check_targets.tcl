@@ -112,12 +112,17 @@ show "check_targets: parasitics $parasitics"
 # Registers
 # ---------------------------------------------------------------------------
 
-set flop_pins {}
-set sram_pins {}
+# Spare cells (spare_*) stand on no clock net with their inputs tied low,
+# so their flops are left out of the functional figures and counted apart.
+set flop_pins  {}
+set sram_pins  {}
+set spare_pins {}
 foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} {
     lappend sram_pins $pin
+  } elseif {[string match spare_* [$inst getName]]} {
+    lappend spare_pins $pin
   } else {
     lappend flop_pins $pin
   }
@@ -268,18 +273,23 @@ foreach pin $flop_pins {
 
 show ""
 show "Flops behind clock gates"
-show [format "%-8s %8s %8s %8s" clock flops gated share]
+show [format "%-12s %8s %8s %8s" clock flops gated share]
 set flop_count [llength $flop_pins]
 set gated_count 0
 foreach clock {clk pclk} {
   set count [dict get $all_flops $clock]
   set gated [dict get $gated_flops $clock]
   incr gated_count $gated
-  show [format "%-8s %8d %8d %7.1f%%" $clock $count $gated [expr {$count ? 100.0 * $gated / $count : 0}]]
+  show [format "%-12s %8d %8d %7.1f%%" $clock $count $gated [expr {$count ? 100.0 * $gated / $count : 0}]]
 }
-show [format "%-8s %8d" "no port" $stray_flops]
-show [format "%-8s %8d %8d %7.1f%%" total $flop_count $gated_count \
+show [format "%-12s %8d" "no port" $stray_flops]
+show [format "%-12s %8d %8d %7.1f%%" total $flop_count $gated_count \
   [expr {$flop_count ? 100.0 * $gated_count / $flop_count : 0}]]
+set spare_count [llength $spare_pins]
+set all_count [expr {$flop_count + $spare_count}]
+show [format "%-12s %8d %8d" spare $spare_count 0]
+show [format "%-12s %8d %8d %7.1f%%" "with spares" $all_count $gated_count \
+  [expr {$all_count ? 100.0 * $gated_count / $all_count : 0}]]
 if {$stray_flops > 0} {
   unmeasured "$stray_flops flops not clocked from clk or pclk, such as [join $stray_examples {, }]"
 }
@@ -294,9 +304,13 @@ if {$flop_count > 0} {
 set excluded [dict create SRAM 0 tap 0 filler 0 decap 0]
 set flavours [dict create L 0 R 0 SL 0]
 set odd_masters {}
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+  }
   if {[$master isBlock]} {
     dict incr excluded SRAM
   } elseif {[string match TAPCELL* $name]} {
@@ -322,6 +336,7 @@ foreach {flavour label} {L LVT R RVT SL SLVT} {
 }
 show [format "%-8s %8d" total $cell_count]
 show "Left out: [join [lmap {kind count} $excluded {format {%d %s} $count $kind}] {, }]"
+show "Spare cells in the count above: $spare_cells ($spare_count flops)"
 if {[llength $odd_masters] > 0} {
   unmeasured "masters of no threshold voltage: [lrange $odd_masters 0 4]"
 }
@@ -334,6 +349,15 @@ if {$cell_count == 0} {
 # ---------------------------------------------------------------------------
 # Clock arrival
 # ---------------------------------------------------------------------------
+
+# A chip closed on release 1.2 balanced its own clocks to that release's
+# register means, read by this check on its final database, so each mean
+# must stay within the limit of them at SS and FF.
+set release_means {
+  clk  {slow 434.5 fast 254.8}
+  pclk {slow 150.6 fast  88.3}
+}
+set release_limit 10.0
 
 # A pin's arrival is the midpoint of its early and late rise, so the SDC's
 # symmetric derate drops out. An inverted branch arrives from the falling
@@ -417,7 +441,8 @@ if {$partial > 0} {
 
 show ""
 show "Register clock arrival (ps)"
-show [format "%-6s %-6s %8s %9s %9s %9s %9s" clock corner pins earliest mean latest spread]
+show [format "%-6s %-6s %8s %9s %9s %9s %9s %9s %9s" clock corner pins earliest mean latest spread \
+  "1.2 mean" change]
 foreach clock {clk pclk} {
   foreach corner $corners {
     set key [list $clock $corner]
@@ -430,11 +455,13 @@ foreach clock {clk pclk} {
     set latest [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set register_mean($clock,$corner) $mean
-    show [format "%-6s %-6s %8d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $times] \
-      $earliest $mean $latest [expr {$latest - $earliest}]]
+    set release [dict get $release_means $clock $corner]
+    show [format "%-6s %-6s %8d %9.1f %9.1f %9.1f %9.1f %9.1f %+9.1f" $clock $corner [llength $times] \
+      $earliest $mean $latest [expr {$latest - $earliest}] $release [expr {$mean - $release}]]
     if {$clock eq "clk" && $corner eq "slow"} {
       judge "clk mean insertion delay, slow (ps)" $mean 550.0 max
     }
+    judge "$clock mean off release 1.2, $corner (ps)" [expr {abs($mean - $release)}] $release_limit max
   }
 }
 show "The clk spread above holds the useful-skew offsets and is judged by group below."

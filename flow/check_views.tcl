@@ -261,8 +261,17 @@ proc timing_session {mode corner} {
   # Clock latency over the register clock pins. A register whose clock pin
   # sees no rising clock edge drops its ports from the model and the flat
   # timing alike, so that the two would agree, and it fails here instead.
+  # The spare flops are tied off and counted apart.
   set flat [dict create]
-  set registers [all_registers -clock_pins]
+  set registers {}
+  set spares 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name [$pin instance]]]} {
+      incr spares
+    } else {
+      lappend registers $pin
+    }
+  }
   set unclocked {}
   foreach pin $registers {
     set vertex [lindex [$pin vertices] 0]
@@ -296,7 +305,7 @@ proc timing_session {mode corner} {
     }
   }
   verdict [expr {[llength $registers] > 0 && [llength $unclocked] == 0}] "$label clocked registers" \
-    "[llength $unclocked] of [llength $registers] register clock pins without a rising clock edge[expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}]"
+    "[llength $unclocked] of [llength $registers] register clock pins without a rising clock edge[expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}], $spares spare flops apart"
 
   # Clock-to-output at the SDC's load
   set loads [dict create]

@@ -248,14 +248,7 @@ proc pad_early_gates {corner tag} {
   sta::worst_slack_cmd max
   set mean [mean_clock_arrival clk $corner]
   set gates {}
-  foreach gate [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    set vertex [lindex [[get_pins [$gate getName]/CLK] vertices] 0]
-    if {[dict keys [::clock_arrival::at_vertex $vertex rise]] ne "clk"} {
-      continue
-    }
+  foreach gate [clock_gates clk] {
     lappend gates [list $gate [pin_latency [$gate getName]/CLK $corner]]
   }
 
@@ -263,15 +256,12 @@ proc pad_early_gates {corner tag} {
   foreach entry [lsort -real -index 1 $gates] {
     set gate [lindex $entry 0]
     set name [$gate getName]
-    set registers [concat {*}[gate_registers $gate]]
+    lassign [gate_registers $gate] direct below
+    set registers [concat $direct $below]
     if {[llength $registers] == 0} {
       continue
     }
-    set sum 0.0
-    foreach register $registers {
-      set sum [expr {$sum + [pin_latency $register/CLK $corner]}]
-    }
-    set lead [expr {$mean - $sum / [llength $registers]}]
+    set lead [expr {$mean - [mean_latency $registers $corner]}]
     set count [expr {min(4, int(round($lead / 24.0)))}]
     if {$count <= 0} {
       continue
@@ -488,15 +478,8 @@ proc align_port_gates {corner} {
   set ports [port_registers]
   set mean [mean_clock_arrival clk $corner]
   set hoisted 0
-  foreach gate [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
+  foreach gate [clock_gates clk] {
     set name [$gate getName]
-    set vertex [lindex [[get_pins $name/CLK] vertices] 0]
-    if {[dict keys [::clock_arrival::at_vertex $vertex rise]] ne "clk"} {
-      continue
-    }
     lassign [gate_registers $gate] registers below
     set on_port 0
     foreach register $registers {
@@ -509,11 +492,7 @@ proc align_port_gates {corner} {
       continue
     }
     for {set move 0} {$move < 4} {incr move} {
-      set sum 0.0
-      foreach register $registers {
-        set sum [expr {$sum + [pin_latency $register/CLK $corner]}]
-      }
-      set lag [expr {$sum / [llength $registers] - $mean}]
+      set lag [expr {[mean_latency $registers $corner] - $mean}]
       set earliest $mean
       foreach register $below {
         set earliest [expr {min($earliest, [pin_latency $register/CLK $corner])}]
@@ -547,27 +526,8 @@ set port_gate_moves [align_port_gates slow]
 # the SRAM's clock pin, up to 95 um away, unbuffered. A BUFx12 beside the
 # gate drives that wire, and more of them in series bring the SRAM to
 # within one buffer below the registers' mean arrival, as the register
-# paths into the SRAM need 50 ps of hold.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-proc add_clock_buffer {net name} {
-  set block [ord::get_db_block]
-  set box [[driver_of $net] getBBox]
-  set buffer [odb::dbInst_create $block $::buffer_master $name]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $output
-    }
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-}
-
-# The first buffer drives the wire and the second gives the step
+# paths into the SRAM need 50 ps of hold. The first buffer drives the wire
+# and the second gives the step.
 set register_mean [mean_clock_arrival clk slow]
 set sram_buffers 0
 foreach round {0 1} {
@@ -584,21 +544,6 @@ foreach round {0 1} {
 # second buffer: in runs 13, 14 and 18, u_mem_ax's gate stood late in the
 # tree and 119 um from its SRAM, and the branch came 41.9 to 45.7 ps after
 # the mean with two buffers, against the 40 ps of specification 8.5.
-proc drop_clock_buffer {name} {
-  set block [ord::get_db_block]
-  set buffer [$block findInst $name]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
-
 set sram_late_drops 0
 foreach {pin net} $sram_clocks {
   set sram [[$pin getInst] getName]
@@ -620,6 +565,53 @@ foreach {pin net} $sram_clocks {
     $sram $latency $step $count $dropped $register_mean]
 }
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Root trim
+# ---------------------------------------------------------------------------
+
+# A chip closed on release 1.2 balanced its clocks to that release's
+# register means, so each clock's mean must stay within 10 ps of them at
+# SS and FF, as the target check reads them on the final database. The
+# trim only adds delay at the root; a mean that would end long is reported.
+set release_means {
+  clk  {slow 434.5 fast 254.8}
+  pclk {slow 150.6 fast  88.3}
+}
+set release_window 10.0
+
+# The later steps of this stage and routing take the means below this
+# estimate. On run 34's input the stage reads 462.8, 269.6, 158.7 and
+# 91.9 ps here (clk and pclk, SS and FF), where run 34's final target check
+# read 434.4, 254.8, 150.5 and 88.3 ps.
+set routed_offsets {
+  clk  {slow -28.4 fast -14.8}
+  pclk {slow  -8.2 fast  -3.6}
+}
+set trim_masters {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+set trim_before [dict create]
+set trim_cells  [dict create]
+set trim_after  [dict create]
+set trim_misses {}
+foreach clock {clk pclk} {
+  dict set trim_before $clock [clock_means $clock]
+  set cells [trim_clock_root $clock [dict get $release_means $clock] \
+    [dict get $routed_offsets $clock] $release_window $trim_masters]
+  dict set trim_cells $clock [llength $cells]
+  dict set trim_after $clock [clock_means $clock]
+  foreach corner {slow fast} {
+    set routed [expr {[dict get $trim_after $clock $corner] + [dict get $routed_offsets $clock $corner]}]
+    set change [expr {$routed - [dict get $release_means $clock $corner]}]
+    if {abs($change) > $release_window} {
+      lappend trim_misses [format "%s %s mean %.1f ps once routed, %+.1f ps from release 1.2, beyond %.0f ps" \
+        $clock $corner $routed $change $release_window]
+    }
+  }
+}
+foreach miss $trim_misses {
+  puts "root trim: $miss"
+}
 
 detailed_placement
 mirror_cells
@@ -817,6 +809,15 @@ puts $channel [format "%-38s %10.1f" "clk mean arrival, fast (ps)" [mean_clock_a
 puts $channel [format "%-38s %10.1f" "port register lead, slow (ps)" $port_lead]
 puts $channel [format "%-38s %10.1f" "port register lag, slow (ps)" $port_lag]
 puts $channel [format "%-38s %10.1f" "pclk mean arrival, slow (ps)" [mean_clock_arrival pclk slow]]
+puts $channel [format "%-38s %10.1f" "pclk mean arrival, fast (ps)" [mean_clock_arrival pclk fast]]
+foreach clock {clk pclk} {
+  puts $channel [format "%-38s %10d" "$clock root trim cells" [dict get $trim_cells $clock]]
+  foreach corner {slow fast} {
+    puts $channel [format "%-38s %10.1f" "$clock mean before trim, $corner (ps)" [dict get $trim_before $clock $corner]]
+    puts $channel [format "%-38s %10.1f" "$clock mean after trim, $corner (ps)" [dict get $trim_after $clock $corner]]
+  }
+}
+puts $channel [format "%-38s %10d" "means off release 1.2 once routed" [llength $trim_misses]]
 puts $channel [format "%-38s %10.1f" "WNS after tree (ps)" $wns_tree]
 puts $channel [format "%-38s %10.1f" "TNS after tree (ps)" $tns_tree]
 puts $channel [format "%-38s %10.1f" "hold after tree (ps)" $hold_tree]
@@ -824,6 +825,9 @@ puts $channel [format "%-38s %10.1f" "WNS, slow (ps)" [slack max slow]]
 puts $channel [format "%-38s %10.1f" "TNS (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $channel [format "%-38s %10.1f" "worst hold, slow (ps)" [slack min slow]]
 puts $channel [format "%-38s %10.1f" "worst hold, fast (ps)" [slack min fast]]
+foreach miss $trim_misses {
+  puts $channel $miss
+}
 close $channel
 puts "widest leaf net: $widest_net"
 

@@ -20,7 +20,12 @@ proc slack {side corner} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
 }
 
+# A swap through odb leaves the timer's incremental worst slack stale: in
+# run 31 five hold swaps read -973.0 ps of WNS, where a fresh session on the
+# same netlist and SPEF read 5.5 ps. Arrivals are found again in full before
+# the figures are read.
 proc figures {} {
+  sta::arrivals_invalid
   list [slack max slow] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [slack min slow] [slack min fast]
 }
@@ -112,7 +117,7 @@ for {set round 0} {$round < 8} {incr round} {
     }
   }
   incr setup_swaps $swaps
-  puts "eco: setup round $round, $endpoints endpoints, $swaps swaps, WNS [format %.1f [slack max slow]] ps"
+  puts "eco: setup round $round, $endpoints endpoints, $swaps swaps, WNS [format %.1f [lindex [figures] 0]] ps"
   if {$swaps == 0} {
     break
   }
@@ -146,7 +151,7 @@ for {set round 0} {$round < 4} {incr round} {
     incr swaps
   }
   incr hold_swaps $swaps
-  puts "eco: hold round $round, $endpoints endpoints, $swaps swaps, hold FF [format %.1f [slack min fast]] ps"
+  puts "eco: hold round $round, $endpoints endpoints, $swaps swaps, hold FF [format %.1f [lindex [figures] 3]] ps"
   if {$swaps == 0} {
     break
   }

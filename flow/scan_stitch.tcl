@@ -395,6 +395,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 estimate_parasitics -placement
 repair_design
 
+source flow/spares.tcl
+insert_spares
+
 detailed_placement
 mirror_cells
 check_placement -verbose
@@ -450,6 +453,8 @@ puts $channel [format "%-28s %10.1f" "WNS, flow mode (ps)" [sta::time_sta_ui [st
 puts $channel [format "%-28s %10.1f" "TNS, flow mode (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $channel [format "%-28s %10.1f" "worst hold slack (ps)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $channel
+
+finish_spares $build/spares.rpt
 
 # Supplies of the cells that this stage added
 global_connect

@@ -200,6 +200,15 @@ says    = "FAIL flops behind clock gates"
 needs   = ["build/ted/final.odb", "build/ted/skew_groups.rpt"]
 release = true
 
+# Spares
+[[fault]]
+name    = "spares_group_and_ties"
+build   = "PLANT_DB=build/ted/final.odb PLANT_CASE=tests/cases/spares_fault.tcl openroad -no_init -no_splash -exit tests/cases/plant_fault.tcl"
+command = "make -o build/ted/final.odb check-spares"
+says    = "FAIL spare groups"
+needs   = ["build/ted/final.odb", "build/ted/spares.rpt"]
+release = true
+
 # Floorplan
 [[fault]]
 name    = "floorplan_placement"

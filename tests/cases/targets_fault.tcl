@@ -37,9 +37,10 @@ proc delay_loads {net count name} {
   }
 }
 
-# One delay cell below the clk port
+# One delay cell below each clock port
 set root [[$block findBTerm clk] getNet]
 delay_loads $root 1 fault_root_delay
+delay_loads [[$block findBTerm pclk] getNet] 1 fault_pclk_delay
 
 # Every seventh flop taken off its gate onto a buffer on the clk port,
 # 24 flops to a buffer, so that the port net keeps a moderate load

@@ -70,6 +70,7 @@ awk '
   }
   /^ +[0-9]+ +[0-9.]+ +[0-9.]+ +[^ ]+$/ {
     if (section < 0 || $1 != listed) bad("flop out of order")
+    if ($4 ~ /^spare_/) bad("spare flop " $4 " on chain " section)
     listed++
     next
   }
