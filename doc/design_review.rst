@@ -24,7 +24,14 @@ run 11 for one of them passes in run 31 too.
 
 Cases F1 to F6 concern the loop freeze that release 1.2 adds to release 1.1
 by an ECO. Their bench runs are those of the patched bench, and the release
-1.2 ECO run is the sign-off run of the ECO layout.
+1.2 ECO run is the sign-off run of the ECO layout. Since release 2.0 the
+patched bench is the bench of the tree.
+
+Cases G1 to G7 concern release 2.0, the full-layer layout with the loop
+freeze in the RTL, spare cells and metal-programmable version bits. The plan
+of the release was reviewed before work began (G1 to G3), and the rows after
+them are findings of the work itself. Run 35 is the first layout of release
+2.0.
 
 .. csv-table:: Review findings
    :header-rows: 1
@@ -233,3 +240,47 @@ by an ECO. Their bench runs are those of the patched bench, and the release
    whether CTRL[1] holds the loop.","minor","ID.VERSION is 02 (ID
    0x7ED00204 at four lanes).","Bench ``test=apb``, ID and CTRL read-back,
    release 1.2 ECO run"
+   "G1","Spare cells are flops and gates with tied inputs. The target check
+   counts a spare flop, whose CLK is tied low, as an ungated register and as a
+   register without a propagated clock, and fails as unmeasured. The scan
+   check counts flops on no chain, and the floorplan check counts more scan
+   flops than synthesis gave.","serious","The spares are created after scan
+   stitching, so they are on no chain, and named ``spare_*``. Every project
+   check leaves them out of its functional figures and counts them on a row of
+   their own.","Target, scan shift, view and floorplan checks on
+   spare-bearing databases, and the spare check with its fault case, run 35"
+   "G2","A new clock tree moves each clock's register mean. A chip closed on
+   release 1.2 balanced its own clock to release 1.2's means, so a drop-in
+   release 2.0 with a mean 20 ps later costs the chip's port paths those 20
+   ps.","serious","Each clock's mean at SS and FF stays within 10 ps of
+   release 1.2's. The clock stage trims the root towards them, and the target
+   check judges them.","Target check and its fault case (all four means off),
+   run 35"
+   "G3","Tie cells instantiated in the RTL have no model in the project's own
+   simulations, so the four-state run and the control bench stop at
+   elaboration.","minor","Tie cell models beside the clock gate model in both
+   runs.","Four-state run (1 passed) and control bench (194 passed) on the
+   merged RTL"
+   "G4","The control bench was left out of release 1.2's patches. On the
+   merged RTL it still expects ID 0x7ED00104 and a CTRL read-back of 1 after
+   a write of all ones, and fails five checks.","minor","The bench expects
+   release 1.2's ID (0x7ED00204) and CTRL mask (ENABLE and FREEZE, 0x3), as
+   the interface gives them.","Control bench, 194 passed, 0 failed"
+   "G5","The back-end unit benches take their clock gate model from the build
+   folder, where nothing writes it, so the script stops before any bench from
+   a clean tree.","minor","The script writes its own behavioural model of the
+   clock gate, as the other unit benches do.","Back-end unit benches, six
+   units lint clean, 109,362 passed, 0 failed"
+   "G6","The floorplan places the APB, scan and ``tp_*`` pins with
+   ``place_pins``, which follows the netlist. New cells (ties, spares) can
+   reorder the pins of a drop-in replacement against release 1.2.","serious",
+   "Every signal pin is placed from release 1.2's footprint, written from run
+   34's final DEF, and the sign-off frozen check holds ports, pins, pin order
+   and outline to it.","Sign-off ``frozen`` (4 of 4) on the power grid
+   database and in run 35"
+   "G7","The base flow's ECO stage swaps cells through the database and then
+   reads the timer's incremental worst slack, which is stale: run 31 reported
+   -973.0 ps of WNS where a fresh session on the same netlist read 5.5
+   ps.","minor","The stage finds all arrivals again before it reads its
+   figures.","The ECO stage on run 34's routed database reports 5.5 ps, equal
+   to a fresh session, and writes run 34's database byte for byte"

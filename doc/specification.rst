@@ -44,6 +44,7 @@ module in one file.
    ``ted_cdc``           Commit, snapshot and reset crossings
    ``ted_ctrl``          Root clock gate and status counters
    ``ted_clock_gate``    Wrapper of the ``ICGx1_ASAP7_75t_L`` clock gate
+   ``ted_version``       ID.VERSION bits from paired tie cells
    ``ted_sync``          Two-flop synchronizer
    ``ted_reset_sync``    Port reset synchronizer and stretcher
    ====================  ======================================================
@@ -51,7 +52,8 @@ module in one file.
 The top instantiates ``u_capture``, ``u_ring`` (with the SRAM wrappers
 ``u_mem_ax``, ``u_mem_ay``, ``u_mem_bx`` and ``u_mem_by``), ``u_fetch``, the
 lanes ``g_lane[l].u_lane``, ``u_accum``, ``u_det``, ``u_norm``, ``u_atan``,
-``u_loop``, ``u_apb``, ``u_cdc``, ``u_ctrl`` and the reset synchronizers.
+``u_loop``, ``u_apb`` (with ``u_version``), ``u_cdc``, ``u_ctrl`` and the
+reset synchronizers.
 
 The sizing parameter is ``LANES``, the number of lanes. A window of 64 pairs
 must finish within the 16 cycles of a burst, which needs at least 4 lanes. It
@@ -780,6 +782,30 @@ budget in the balanced group, at 100.0 ps against 80 ps. That spread was
 85.3 ps on the placement estimate at the end of the clock stage, so most of
 it comes from the tree as built, not from routing.
 
+Release 2.0 replaces release 1.2 in a chip whose own clock was balanced to
+release 1.2's register means. Each clock's mean register arrival must
+therefore stay within 10 ps of release 1.2's at SS and at FF, as the target
+check measures it on the final database. The next table gives release 1.2's
+means, measured in run 34.
+
+.. table:: Register means of release 1.2
+
+   =========  ========  ========
+   Clock      SS        FF
+   =========  ========  ========
+   ``clk``    434.5 ps  254.8 ps
+   ``pclk``   150.6 ps   88.3 ps
+   =========  ========  ========
+
+The clock stage trims each clock's root towards these means once the tree is
+built. It estimates the routed mean from its own measurement and the offset
+from the same point of the clock stage to the final database in run 34
+(-28.4 ps and -14.8 ps for ``clk``, -8.2 ps and -3.6 ps for ``pclk``, at SS
+and FF). Where a mean would end more than 5 ps short, it puts a ``BUFx12``
+beside the port to drive the port wire, with the delay cells ahead of it that
+miss the least at the worse corner, each measured in place at both corners.
+The trim can only add delay, so a mean that would end long is reported.
+
 8.6 Useful skew and leaf nets
 -----------------------------
 
@@ -1342,17 +1368,22 @@ accumulator entry has its own generate block, so that its registers keep
 their names through synthesis (commit 917bd59, for the rtl check of run
 10, which matched the registers of its unpacked arrays to the wrong bits).
 
-Release 1.2 leaves the RTL of the tree as it is. Its loop freeze is a patch,
-applied to a copy (section 15).
+Release 1.2 left the RTL of the tree as it was and added its loop freeze as
+a patch, applied to a copy (section 15). Release 2.0 merges that patch into
+the RTL, the model and the bench. Its only other RTL change is
+``ted_version``, which drives the eight ID.VERSION bits from instantiated tie
+cells (section 16.2), for the reason given there.
 
 15 Loop freeze ECO
 ==================
 
 Release 1.2 is release 1.1's routed database with the loop freeze added by a
-scripted functional ECO. The RTL and scripts of release 1.1 are kept. The
-changes to the RTL, the model and the bench are patches, which are applied to
-a copy, and the synthesis of the copy is the reference for the equivalence
-check of the ECO layout.
+scripted functional ECO. The RTL and scripts of release 1.1 were kept, and
+the changes to the RTL, the model and the bench were patches, applied to a
+copy whose synthesis was the reference for the equivalence check of the ECO
+layout. Release 2.0 holds the loop freeze in its RTL and is a full-layer
+layout, so this section describes release 1.2 only. Release 1.2 builds from
+its own commit.
 
 The ECO script starts from release 1.1's routed database before fill, edits
 its netlist and adds the cells of the next table.
@@ -1392,3 +1423,84 @@ extracts the parasitics, as for release 1.1. Section 9 gives the new chain
 lengths. In run 34, the release run of 1.2, the ECO layout has 64,578
 placed cells, 29 more than release 1.1, and the router gave new wires to
 92 nets, as in run 33, the first build of the ECO.
+
+16 Metal-only changes
+=====================
+
+Release 2.0 prepares its base layers for fixes in metal alone. Spare cells
+give a fix its gates and flops, and the version bits let the same change
+raise ID.VERSION. A fix then changes only the wires and vias, so the chip's
+base masks are kept.
+
+16.1 Spare cells
+----------------
+
+About 1% of the placed cells are spares, in groups of the 14 cells of the
+next table. The gates are LVT at drive x1 or above, since the flow's repair
+bars the smaller ``xp`` cells and a spare must be able to drive a real net.
+The flops are the core's scan flop, so a spare flop can join a chain.
+
+.. table:: Cells of a spare group
+
+   ========================  =====  =============================================
+   Cell                      Count  Use
+   ========================  =====  =============================================
+   ``SDFHx1_ASAP7_75t_L``    2      Register, with scan
+   ``NAND2x1_ASAP7_75t_L``   2      Logic
+   ``NOR2x1_ASAP7_75t_L``    2      Logic
+   ``AOI22x1_ASAP7_75t_L``   1      Logic, mux
+   ``OAI22x1_ASAP7_75t_L``   1      Logic, mux
+   ``XOR2x1_ASAP7_75t_L``    1      Compare, parity
+   ``INVx1_ASAP7_75t_L``     2      Inversion
+   ``BUFx4_ASAP7_75t_L``     1      Long net or fanout
+   ``TIELOx1_ASAP7_75t_L``   1      Ties every input of the group
+   ``TIEHIx1_ASAP7_75t_L``   1      Spare high level
+   ========================  =====  =============================================
+
+The groups lie on a grid of about 20 um in both directions over the standard
+cell rows, and no group sits under an SRAM or its halo. The rows are taken as
+regions of equal extent, the full-width rows south of the SRAMs and the
+channel between the SRAM columns. Each region gets whole rows and columns of
+about the pitch, with its outer rows 6 um inside its edges. Rows of points
+alternate between the middle of each column and the column lines, ends
+included, which brings every site within about 19 um (Manhattan) of a group,
+where a square grid of the same pitch leaves 20 um at its centres and more
+at the core's edges. The release 2.0 layout has 54 groups (756 cells).
+
+The scan stage creates the groups after it has stitched the chains and before
+it legalizes, so the spares are on no chain, and the detailed placer legalizes
+them with the rest. Every input of a group, the flops' D, SI, SE and CLK
+included, is on the group's TIELO net, and every output is open, so no spare
+flop is in a clock tree. The gates, the ties and the tie nets are
+``dont_touch``. The flops are not, since a ``dont_touch`` flop stops the tree
+builder. Every spare is fixed once legalized, so no later legalization moves
+it. Instance names start with ``spare_`` and carry the group's grid index
+(``spare_g03_01_nand2_0``), and the tie net of a group is
+``spare_g03_01_tie``. The scan stage writes the spare map, which gives each
+group's place, cells and tie net, and the map of each release is committed.
+
+The project's own checks leave the spares out of their functional figures and
+count them on a row of their own: the cell breakdown, the target check (the
+gated-flop share is judged without them and also reported with them), the
+view check, the floorplan check and the scan checks. The spare check holds
+the final database to this section: the group count and contents, every
+input on its group's tie, no output loaded, no spare on a chain or clock net,
+and a distance of at most 20 um from every standard-cell site to a group's
+place (the mean of its cell centres).
+
+16.2 Version bits
+-----------------
+
+Each ID.VERSION bit comes from one of a pair of tie cells, ``TIEHIx1`` and
+``TIELOx1``, in ``u_apb.u_version.g_bit[n]`` (``u_high`` and ``u_low``).
+Only the cell of the bit's value drives the read logic, and the other one has
+an open output. The placement stage moves the open cell beside its partner,
+so that a change of VERSION moves one connection a bit, over a few microns of
+M1 and M2, near the APB read logic.
+
+The cells are instantiated in the RTL, as the clock gate is. Synthesis runs
+ABC before it maps ties, so a constant in the RTL would be folded into the
+read logic, where no metal change could reach it. Every simulation that
+compiles the RTL with its own cell models has models of both tie cells.
+Release 2.0 has VERSION 02, as release 1.2 has, since its registers and
+behaviour equal release 1.2's.

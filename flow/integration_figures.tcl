@@ -104,6 +104,47 @@ foreach key [lsort $keys] {
 }
 
 # ---------------------------------------------------------------------------
+# Version tie pairs
+# ---------------------------------------------------------------------------
+
+# A VERSION change moves each load of a bit's driving tie to the other
+# cell of its pair
+puts $report "\nVersion tie pairs (um, cell origins)"
+puts $report [format "%-4s %-5s %-20s %9s %9s %-20s %9s %9s %s" bit value driving x y open x y loads]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set cells {}
+  foreach side {u_high u_low} {
+    set inst [$block findInst "u_apb.u_version.g_bit\\\[$bit\\\].$side"]
+    if {$inst eq "NULL"} {
+      error "integration_figures: no tie cell $side for VERSION bit $bit"
+    }
+    set loads {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        foreach load [[$pin getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+          }
+        }
+      }
+    }
+    lappend cells [list $inst $side $loads]
+  }
+  set driving [lsearch -all -inline -not -index 2 $cells {}]
+  if {[llength $driving] != 1} {
+    error "integration_figures: VERSION bit $bit has [llength $driving] driving tie cells"
+  }
+  lassign [lindex $driving 0] used side loads
+  set open [lindex [lsearch -inline -not -index 1 $cells $side] 0]
+  lassign [$used getLocation] used_x used_y
+  lassign [$open getLocation] open_x open_y
+  puts $report [format "%-4d %-5d %-20s %9.3f %9.3f %-20s %9.3f %9.3f %s" $bit \
+    [expr {$side eq "u_high"}] [[$used getMaster] getName] [expr {$used_x / $micron}] \
+    [expr {$used_y / $micron}] [[$open getMaster] getName] [expr {$open_x / $micron}] \
+    [expr {$open_y / $micron}] [join $loads " "]]
+}
+
+# ---------------------------------------------------------------------------
 # Worst slack of each port group
 # ---------------------------------------------------------------------------
 
