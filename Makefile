@@ -191,15 +191,16 @@ $(VIEWS)/ted.gds: $(BUILD_DIR)/final.gds
 
 views: $(VIEW_FILES)
 
-# The committed hand-off views (views/), copied from a build. The sign-off
-# run's rebuilt check compares them with those that it built.
+# The committed hand-off views (views/) and spare map, copied from a build.
+# The sign-off run's rebuilt check compares them with those that it built.
 RELEASE_VIEWS := $(VIEW_LIBS) $(VIEW_MODES:%=$(VIEWS)/ted_%.sdc) $(VIEWS)/ted.lef
 
 .PHONY: release-views
 release-views:
-	for file in $(RELEASE_VIEWS); do test -s $$file || { echo "release-views: $$file missing"; exit 1; }; done
+	for file in $(RELEASE_VIEWS) $(BUILD_DIR)/spares.rpt; do test -s $$file || { echo "release-views: $$file missing"; exit 1; }; done
 	mkdir -p views
 	cp $(RELEASE_VIEWS) views/
+	cp $(BUILD_DIR)/spares.rpt views/ted_spares.rpt
 
 # Size and SHA-256 of every hand-off file of a build, for the release notes.
 # It has no prerequisites, so that it never rebuilds a view; a missing or

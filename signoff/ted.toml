@@ -250,3 +250,8 @@ built     = "build/ted/views/*.lef"
 [[rebuilt]]
 committed = "views/*.sdc"
 built     = "build/ted/views/*.sdc"
+
+# The spare map of the release, for metal-only fixes
+[[rebuilt]]
+committed = "views/ted_spares.rpt"
+built     = "build/ted/spares.rpt"

@@ -48,7 +48,8 @@ set buffer [$db findMaster BUFx4_ASAP7_75t_L]
 set index 0
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [incr index] % 7 != 0} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+      || [incr index] % 7 != 0} {
     continue
   }
   if {$moved % 24 == 0} {
@@ -70,9 +71,12 @@ foreach inst [$block getInsts] {
 set sram [$block findInst u_ring.u_mem_by.u_ram]
 delay_loads [[$sram findITerm clk] getNet] 1 fault_sram_delay
 
-# Logic cells swapped to SLVT
+# Logic cells swapped to SLVT, spares aside since they are dont_touch
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {[regexp {^(NAND|NOR|AND|OR|AO|OA|XOR|XNOR|MAJ|FA|HA)\S*_ASAP7_75t_(L|R)$} $name]} {
     set swap [$db findMaster [regsub {_(L|R)$} $name _SL]]
     if {$swap ne "NULL"} {
