@@ -26,6 +26,7 @@ groups = [
     ("u_det, norm, atan, loop", ["det", "norm", "atan", "loop"], 0x4363d8),
     ("u_apb, cdc, ctrl",     ["control"],                      0xf032e6),
     ("other",                ["other"],                        0xb0b0b0),
+    ("spare cells",          ["spares"],                       0x000000),
 ]
 
 strap_layers = [

@@ -30,6 +30,7 @@ set units {
   atan     {u_atan atan_}
   loop     {u_loop tp_}
   control  {u_apb u_cdc u_ctrl u_core_reset status_ hold_ shadow_ cfg_ core_in}
+  spares   {spare_}
 }
 
 # The lane bus registers of the fetch take the names of the lane operands
