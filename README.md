@@ -28,12 +28,26 @@ placement database of run 27 (release 1.0.1).
 Every figure of this page comes from run 34 at commit e4b1df7 (release
 1.2), unless a sentence or row names another run.
 
-Release 2.0 is in progress and has no layout yet. The tree holds release
-1.2's RTL, model and testbench as sources (the loop freeze is no longer
-an ECO), the eight ID.VERSION bits from paired tie cells (ID still reads
-0x7ED00204), and no ECO configuration. Release 1.2 builds from commit
-e4b1df7 and release 1.1 from commit 54c3c69, each with `make signoff` in
-a clean clone of its own commit.
+Release 2.0 is in progress. The tree holds release 1.2's RTL, model and
+testbench as sources (the loop freeze is no longer an ECO), the eight
+ID.VERSION bits from paired tie cells (ID still reads 0x7ED00204), release
+1.2's footprint, 54 groups of spare cells and the clock root trim. Its first
+layout is run 35 at commit 5f801c2
+([runs/35_first_layout_2_0.rst](runs/35_first_layout_2_0.rst)). There every
+check of the sign-off command passed but `rebuilt`, whose views were
+release 1.1's until commit 47a0e18 committed run 35's, and `record`, whose
+rows are release 1.1's until a release run renews them with `--record`.
+Every project check passed, and the target check's fault case, which
+stopped on a spare cell, passed by hand after its fix (commit 36f8426).
+Run 35 gives setup +9.1 ps at SS, hold +7.6 ps at FF, port skew 24.2 ps,
+IR drop 1.90% on VDD, 65,661 placed cells (756 of them spares) and each
+clock's register mean within 7.6 ps of release 1.2's. `frozen` held ports,
+pins, pin order and outline to release 1.2's footprint, and the LEF equals
+release 1.2's byte for byte. Release 2.0 is not yet released: its release
+run, one clean `make signoff RECORD=--record` and then `--release`, has not
+been made. Release 1.2 builds from commit e4b1df7 and release 1.1 from
+commit 54c3c69, each with `make signoff` in a clean clone of its own
+commit.
 
 Release 1.2 is commit e4b1df7 and run 34
 ([runs/34_release_1_2.rst](runs/34_release_1_2.rst), notes in
@@ -102,20 +116,23 @@ own session sets. Commit 5e86b89 closed the spread (run 27) and commit
 Run 33 ([runs/33_loop_freeze_eco.rst](runs/33_loop_freeze_eco.rst)) was
 the first build of the ECO, in the working tree of commit bbd9987 on run
 31's stage databases. Its ECO layout and views equal run 34's, and the
-committed views in `views/freeze` come from it. The RTL, model and bench
-changes of release 1.2 are patches in `eco/`, applied to a copy in
-`build/eco`, and `eco/freeze_*.tcl` edit, place, route and repair the
-database of release 1.1 into `build/freeze`.
+committed views in `views/freeze` at commit e4b1df7 come from it. At that
+commit the RTL, model and bench changes of release 1.2 are patches in
+`eco/`, applied to a copy in `build/eco`, and `eco/freeze_*.tcl` edit,
+place, route and repair the database of release 1.1 into `build/freeze`.
 
-Hand-off files, built by `make views` into `build/ted/views/` for release
-1.1 and by `make freeze-views` into `build/freeze/views/` for release 1.2:
+Hand-off files, built by `make views` into `build/ted/views/`. The
+committed views and spare map in `views/` are run 35's, the first layout of
+release 2.0; those of releases 1.1 and 1.2 are in their own commits
+(`views/` at 54c3c69 and `views/freeze` at e4b1df7).
 
 | File | Content | Committed |
 |---|---|---|
 | `ted.gds` | Layout, SRAMs as the platform's cells | no (size and SHA-256 in the release notes) |
-| `ted.lef` | Abstract: pins, M1 to M7 obstruction, M8 and M9 supply pins | `views/`, `views/freeze` |
-| `ted_{func,shift}_{slow,typical,fast}.lib` | Timing models, one corner a session, no driving cells | `views/`, `views/freeze` |
-| `ted_func.sdc`, `ted_shift.sdc` | Hand-off SDC of each mode | `views/`, `views/freeze` |
+| `ted.lef` | Abstract: pins, M1 to M7 obstruction, M8 and M9 supply pins | `views/` |
+| `ted_{func,shift}_{slow,typical,fast}.lib` | Timing models, one corner a session, no driving cells | `views/` |
+| `ted_func.sdc`, `ted_shift.sdc` | Hand-off SDC of each mode | `views/` |
+| `ted_spares.rpt` | Spare map: place, cells and tie net of each group | `views/` |
 | `ted.v`, `ted_pg.v` | Final netlist without and with supply pins | no |
 | `ted.spef` | Final extraction | no |
 
@@ -157,10 +174,22 @@ Open:
 - Two makes started at once in one tree race on the stamps of the base
   stages, and a killed make deletes a stamp, which starts the base flow
   again. Run one make at a time in a build folder.
-- The base flow's ECO stage reports a WNS of -973.0 ps after its hold
-  swaps in run 31. It is the incremental worst slack that OpenSTA keeps
-  after `swapMaster`, not a path (run 33 record, section 5), and the
-  stage is frozen with release 1.1.
+- The base flow's ECO stage reported a WNS of -973.0 ps after its hold
+  swaps in run 31, the stale incremental worst slack that OpenSTA keeps
+  after `swapMaster`. Since commit 5f801c2 the stage finds all arrivals
+  again before it reads its figures (5.5 ps on run 34's database, equal to
+  a fresh session). Release 1.1's and 1.2's reports keep the old figure.
+- Release 2.0's root trim estimates the routed register means from run 34's
+  offsets between the clock stage and the final database. In run 35 it
+  missed `clk` at SS by 6.8 ps, and the mean ended 7.6 ps after release
+  1.2's, 2.4 ps inside its 10 ps window.
+- Run 35 has 65,661 placed cells with the spares, 161 over the 65,500
+  that release 2.0 aimed at. Its placement started 10 ps worse than run
+  34's, and the clock stage added 377 more setup repair cells and 334 more
+  hold buffers.
+- In mode `shift`, OpenSTA warns (STA-1521) on each spare flop's SE pin,
+  since the SDC's case value of 1 meets the tie's 0. The spare flops have
+  no timing path, so no check is affected.
 
 - Four mutants survive the bench (28 of 30 and 18 of 20 caught, both bars
   met). The reset of the loop filter's zero-determinant flag changes no output,
@@ -268,11 +297,10 @@ hold the ECO against release 1.1's database and the ECO plan.
 | `tb/` | Top-level self-checking testbench, its reference package, the SRAM model |
 | `model/` | Bit-exact Python reference model, channel generator, vector writer |
 | `tests/` | Unit benches (`back`, `ctrl`), the fetch schedule simulation, test inputs in `tests/cases/` |
-| `constraints/` | SDC for modes `func` and `shift` (and the flow's own mode) |
+| `constraints/` | SDC for modes `func` and `shift` (and the flow's own mode), release 1.2's footprint |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configuration, locked limits, pending items |
-| `eco/` | Loop freeze ECO: RTL, bench and model patches, the copy's design file, the ECO scripts |
-| `views/` | Committed hand-off views of release 1.1, and of the ECO layout in `views/freeze` |
+| `views/` | Committed hand-off views and spare map (run 35, release 2.0's first layout) |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table, run records and the layout picture |
 
@@ -305,14 +333,16 @@ Other targets:
 | `make views` | Hand-off views under `build/ted/views`: Liberty for each mode at SS, TT and FF (one corner a session, no driving cells), the abstract LEF, the hand-off SDC of each mode, the netlists with and without supply pins, the SPEF and the GDS |
 | `make check-views` | The Liberty models against flat timing at SS and FF in both modes, the LEF against the final database; with a `-fault` case that must fail |
 | `make signoff` | Builds the GDS and views, then runs the project's checks (the three loop freeze mutants among them) and the sign-off command |
-| `make release-views` | Copies the Liberty models, the LEF and the hand-off SDC of a build into `views/` |
+| `make release-views` | Copies the Liberty models, the LEF, the hand-off SDC and the spare map of a build into `views/` |
 | `make release-manifest` | Size and SHA-256 of every hand-off file of a build (`build/ted/views/manifest.txt`) |
 | `make power-report RUN=N` | The power report of a build (`build/ted/power_report.rst`, committed as `doc/power.rst`); with `BEFORE=DIR BEFORE_RUN=M` it adds a table against an earlier run's build |
 | `make integration-figures` | Pins, strap ends, clock arrivals and port slack of a build for the integration notes |
 | `make release-picture` | Layout picture of a build's final database: cells by unit, SRAMs, M8 and M9 straps, pins by group (`build/ted/layout_units.png`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make check-scan-shift`, `check-targets`, `check-power` | Scan shift simulation, gating, SLVT and clock tree targets, idle and tracking power ratios; each with a `-fault` case that must fail |
+| `make check-scan-shift`, `check-targets`, `check-power` | Scan shift simulation, gating, SLVT and clock tree targets (register means against release 1.2's among them), idle and tracking power ratios; each with a `-fault` case that must fail |
+| `make check-spares` | Spare groups, ties, open outputs, clock and chain nets and the distance from every row site to a group; with a `-fault` case that must fail |
+| `make footprint FOOTPRINT_DEF=...` | Writes `constraints/ted_footprint.def`, release 1.2's outline, rows, SRAMs and pins, from a final DEF of release 1.2 |
 | `make ci` | Model tests, lock, design, bench, coverage and mutant checks, four-state run, flow through placement, early sign-off, floorplan check, each check with its fault case |
 | `bash tests/fetch_schedule/run.sh` | Cycle simulation of the read schedule |
 | `bash tests/back/run.sh`, `bash tests/ctrl/run.sh` | Unit benches |
