@@ -634,3 +634,49 @@ at the boundary.
        and shifts both clocks in phase
      - The flop order that the tester uses is taken from the stitching
        report unchecked
+
+8 Metal-only changes
+====================
+
+From release 2.0 on, the base layers hold spare cells and the VERSION bits
+are programmable in metal (specification, section 16). The figures of this
+section come from run 35, the first layout of release 2.0, and are renewed
+by its release run.
+
+8.1 Spare cells
+---------------
+
+``views/ted_spares.rpt`` lists each of the 54 spare groups with its place,
+its 14 cells and its tie net. A spare gate is used by moving its inputs from
+the group's tie net (``spare_gRR_CC_tie``) to the signal nets of the fix and
+connecting its output. A spare flop also needs a leaf clock net of its
+domain on CLK and, to join a chain, ``scan_en`` on SE. The spares are
+``dont_touch`` in the flow, and the spare flops have no timing path until
+they are connected.
+
+8.2 Version ties
+----------------
+
+The next table gives the 16 version tie cells of run 35 and the load of each
+bit's driving cell. A change of one VERSION bit moves that load from the
+driving cell's output to the open cell of the same pair. The cells are
+``u_apb.u_version.g_bit[n].u_high`` (``TIEHIx1``) and ``u_low``
+(``TIELOx1``), and places are cell origins in um.
+
+.. table:: Version tie pairs, run 35
+
+   ===  =====  ===========  ================  ===========  ================  ===========
+   Bit  Value  Driving      Place             Open         Place             Load
+   ===  =====  ===========  ================  ===========  ================  ===========
+   0    0      ``u_low``    103.572, 10.260   ``u_high``   104.058, 10.530   ``_69739_/A``
+   1    1      ``u_high``   104.652, 8.910    ``u_low``    104.976, 9.450    ``_69734_/A``
+   2    0      ``u_low``    104.598, 9.720    ``u_high``   105.084, 9.720    ``_69729_/A``
+   3    0      ``u_low``    104.814, 9.450    ``u_high``   105.408, 9.990    ``_69724_/A``
+   4    0      ``u_low``    104.868, 10.530   ``u_high``   105.354, 10.530   ``_69717_/A``
+   5    0      ``u_low``    106.488, 12.150   ``u_high``   106.650, 12.150   ``_69713_/A``
+   6    0      ``u_low``    106.326, 12.150   ``u_high``   106.434, 12.420   ``_69708_/A``
+   7    0      ``u_low``    104.868, 12.150   ``u_high``   105.030, 11.610   ``_69703_/A``
+   ===  =====  ===========  ================  ===========  ================  ===========
+
+``make integration-figures`` writes this table for any build, in the report
+of each mode and corner.
