@@ -12,26 +12,8 @@ status=0
 total_passed=0
 total_failed=0
 
-# Behavioural ICG for these benches only: the latch is open while CLK is
-# low and the gated clock is CLK AND the latch.
+gate="$root/tests/models/ICGx1_ASAP7_75t_L.sv $rtl/ted_clock_gate.sv"
 mkdir -p "$build"
-cat > "$build/ICGx1_ASAP7_75t_L.sv" <<'MODEL'
-module ICGx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-  logic latched;
-  always_latch begin
-    if (!CLK) begin
-      latched = ENA | SE;
-    end
-  end
-  assign GCLK = CLK & latched;
-endmodule
-MODEL
-gate="$build/ICGx1_ASAP7_75t_L.sv $rtl/ted_clock_gate.sv"
 
 run_bench() {
   local name=$1

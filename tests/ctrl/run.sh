@@ -9,26 +9,9 @@ out="$root/build/ctrl/unit"
 mkdir -p "$out"
 cd "$root"
 
-# Behavioural models of the kit clock gate and tie cells, for this testbench only
-cat > "$out/ICGx1_ASAP7_75t_L.sv" <<'MODEL'
-module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
-  logic latch;
-  always_latch if (!CLK) latch = ENA | SE;
-  assign GCLK = CLK & latch;
-endmodule
-
-module TIEHIx1_ASAP7_75t_L (output logic H);
-  assign H = 1'b1;
-endmodule
-
-module TIELOx1_ASAP7_75t_L (output logic L);
-  assign L = 1'b0;
-endmodule
-MODEL
-
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module ctrl_tb --Mdir "$out/obj" -o ctrl_tb \
-  "$out/ICGx1_ASAP7_75t_L.sv" \
+  tests/models/ICGx1_ASAP7_75t_L.sv tests/models/tie_models.v \
   rtl/ted_clock_gate.sv rtl/ted_sync.sv rtl/ted_reset_sync.sv \
   rtl/ted_version.sv rtl/ted_apb.sv rtl/ted_cdc.sv tests/ctrl/ctrl_tb.sv > "$out/build.log" 2>&1 || {
   tail -n 30 "$out/build.log"

@@ -15,25 +15,6 @@ command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
 
 mkdir -p "$build"
 
-# Behavioural ICG for this simulation only: the latch is open while CLK is
-# low and the gated clock is CLK AND the latch.
-cat > "$build/icg_model.sv" <<'MODEL'
-module ICGx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-  logic latched;
-  always_latch begin
-    if (!CLK) begin
-      latched = ENA | SE;
-    end
-  end
-  assign GCLK = CLK & latched;
-endmodule
-MODEL
-
 status=0
 for lanes in ${*:-4 5 6}; do
   obj="$build/lanes_$lanes"
@@ -42,7 +23,7 @@ for lanes in ${*:-4 5 6}; do
   verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
     -Wno-fatal -Wno-DECLFILENAME \
     --top-module fetch_schedule_tb -GLANES="$lanes" --Mdir "$obj" \
-    "$build/icg_model.sv" "$clock_gate" \
+    "$root/tests/models/ICGx1_ASAP7_75t_L.sv" "$clock_gate" \
     "$root/tb/fakeram7_64x256.sv" \
     "$root/rtl/ted_sram.sv" "$root/rtl/ted_capture.sv" \
     "$root/rtl/ted_ring.sv" "$root/rtl/ted_fetch.sv" \

@@ -18,7 +18,7 @@ TCL
 )
 
 iverilog -g2012 -o "$build/ted.vvp" -s four_state_tb \
-  tests/four_state/icgx1_model.v tests/four_state/tie_models.v tb/fakeram7_64x256.sv $files \
+  tests/four_state/icgx1_model.v tests/models/tie_models.v tb/fakeram7_64x256.sv $files \
   tests/four_state/four_state_tb.sv 2> "$build/iverilog.log" \
   || { cat "$build/iverilog.log"; exit 1; }
 
