@@ -120,7 +120,17 @@ ps against 53.3 ps, inside the 80 ps budget.
   rows in ``runs/signoff.csv`` and found ``excepted_endpoints`` at 1,716
   against 1,708. The release run renews those rows with ``--record``.
 
-Every other check of the sign-off command passed, among them ``frozen`` (4
+After commits 36f8426 and 47a0e18, ``signoff run signoff/ted.toml
+--release`` on run 35's build (its own output folder, 08:35 to 09:09, at 6
+jobs) gave the next verdict. Every ``[[fault]]`` entry, the spare and target
+entries among them, passed on its clean copy and failed with its fault
+planted, and ``record`` failed only on release 1.1's recorded figure.
+
+::
+
+   SIGNOFF FAIL ted (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+In the first sign-off run every other check passed, among them ``frozen`` (4
 of 4 against release 1.2's footprint), ``equiv``, ``rtl``, ``structure``,
 ``slack``, ``clocks``, ``drc``, ``lvs``, ``ir``, ``gatesim`` and
 ``mutants``. The project's checks passed: scan shift 9 of 9 (chains of

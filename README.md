@@ -39,6 +39,9 @@ release 1.1's until commit 47a0e18 committed run 35's, and `record`, whose
 rows are release 1.1's until a release run renews them with `--record`.
 Every project check passed, and the target check's fault case, which
 stopped on a spare cell, passed by hand after its fix (commit 36f8426).
+With both commits, `--release` on run 35's build passed 31 checks, among
+them `faults` (7 of 7) and `rebuilt` (10 of 10), and failed only
+`record`.
 Run 35 gives setup +9.1 ps at SS, hold +7.6 ps at FF, port skew 24.2 ps,
 IR drop 1.90% on VDD, 65,661 placed cells (756 of them spares) and each
 clock's register mean within 7.6 ps of release 1.2's. `frozen` held ports,
@@ -318,11 +321,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 18 min 47 s at commit e1e78c5
-(`ci: 10 passed, 0 failed`), with the patched copy's model tests and the
-ECO configuration's lock, design and bench. Placement takes longer there since commit
-460f677, because the repair after placement does the buffering that the
-placer kept before.
+A clean clone with an empty HOME ran it in 16 min 14 s at commit 957e6b4
+(`ci: 8 passed, 0 failed`). Its `mutants` check caught 28 of 30 and 18 of
+20 tool mutants on the merged RTL, as in release 1.2. The ECO copy's steps
+of release 1.2 are gone with the ECO. Placement takes longer there since
+commit 460f677, because the repair after placement does the buffering that
+the placer kept before.
 
 Other targets:
 
