@@ -299,7 +299,8 @@ check-power-fault: $(BUILD_DIR)/final.odb
 # clock gate enable checks of the final database at SS and FF, one corner a
 # session. It has no prerequisites, so no stage is rebuilt. RUN names the
 # run that the build belongs to. BEFORE names the build folder of an earlier
-# run and BEFORE_RUN its number, for a table of both runs' power.
+# run and BEFORE_RUN its number, for a table of both runs' power;
+# BEFORE_LAYOUT=freeze takes release 1.2's ECO layout from such a folder.
 RUN        ?=
 GATING_DIR := build/power/gating
 
@@ -316,7 +317,7 @@ power-report:
 	wait $$fast || status=1; \
 	grep -h "^gating: " $(GATING_DIR)/slow.log $(GATING_DIR)/fast.log; \
 	test $$status -eq 0 || { echo "power-report: gate checks failed, see $(GATING_DIR)"; exit 1; }
-	python3 tests/power/report.py $(if $(RUN),--run $(RUN)) $(if $(BEFORE),--before $(BEFORE) --before-run $(BEFORE_RUN))
+	python3 tests/power/report.py $(if $(RUN),--run $(RUN)) $(if $(BEFORE),--before $(BEFORE) --before-run $(BEFORE_RUN) $(if $(BEFORE_LAYOUT),--before-layout $(BEFORE_LAYOUT)))
 
 # Pins, strap ends and port slack of the final database and SPEF for the
 # integration notes, one corner and mode a session. It has no prerequisites,

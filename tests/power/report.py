@@ -35,6 +35,7 @@ WINDOW_START = re.compile(r"^POWER window start ([\d.]+) ns$")
 WINDOW_END   = re.compile(r"^POWER window end ([\d.]+) ns, (\d+) clk cycles, (\d+) timing words, (\d+) bench errors$")
 VERDICT      = r"^{load} / workload: (?P<ratio>[\d.]+)%, limit (?P<limit>\d+)%  (?P<verdict>PASS|FAIL)$"
 GATED        = re.compile(r"^total\s+(\d+)\s+(\d+)\s+([\d.]+)%$")
+GATED_SPARES = re.compile(r"^with spares\s+(\d+)\s+(\d+)\s+([\d.]+)%$")
 GATED_TARGET = re.compile(r"^flops behind clock gates \(%\)\s+([\d.]+)\s+>= ([\d.]+)\s+(PASS|FAIL)$")
 
 
@@ -142,8 +143,18 @@ def read_targets(path, database, stamp_name=None):
         raise Failure(f"{path} was not made from {database}")
     count = one(GATED, text, path, "gated flop totals")
     target = one(GATED_TARGET, text, path, "the gating target")
-    return dict(flops=int(count.group(1)), gated=int(count.group(2)), share=float(target.group(1)),
-                limit=float(target.group(2)), verdict=target.group(3))
+    result = dict(flops=int(count.group(1)), gated=int(count.group(2)), share=float(target.group(1)),
+                  limit=float(target.group(2)), verdict=target.group(3), spares=None)
+
+    # Layouts from release 2.0 on count their spare flops on a row of their own
+    spares = [GATED_SPARES.match(line) for line in text.splitlines()]
+    spares = [match for match in spares if match]
+    if len(spares) > 1:
+        raise Failure(f"{path}: {len(spares)} lines for the count with spares")
+    if spares:
+        result["spares"] = dict(flops=int(spares[0].group(1)), gated=int(spares[0].group(2)),
+                                share=float(spares[0].group(3)))
+    return result
 
 
 # ------------------------------------------------------------------------------
@@ -319,7 +330,9 @@ def write_report(args, window, loads, verdicts, parasitics, targets, gating, bef
     lines += paragraph(
         "The next table gives the load ratios and the share of gated flops against their limits, which are "
         "those of the Amblygonite-TED specification, sections 12.4 and 8.1. The share of gated flops comes "
-        "from the target check on the final database.")
+        "from the target check on the final database." +
+        (" The target counts functional flops only. The spare flops have their clock pins tied low and stand "
+         "behind no gate, and the share with them is given below it." if targets["spares"] else ""))
     rows = []
     for load in ("idle", "tracking"):
         verdict = verdicts[load]
@@ -327,6 +340,10 @@ def write_report(args, window, loads, verdicts, parasitics, targets, gating, bef
                      f"{100.0 * verdict['ratio']:.1f}%", verdict["verdict"]])
     rows.append(["Flops behind clock gates", f">= {targets['limit']:.0f}%",
                  f"{targets['share']:.1f}% ({targets['gated']:,} of {targets['flops']:,})", targets["verdict"]])
+    if targets["spares"]:
+        spares = targets["spares"]
+        rows.append(["With spare flops", "", f"{spares['share']:.1f}% ({spares['gated']:,} of {spares['flops']:,})",
+                     ""])
     lines += table(f"Power targets{tag}", ["Figure", "Limit", "Measured", "Verdict"], rows)
 
     lines += heading("3.2 Standard-cell power", "-")
@@ -473,6 +490,9 @@ def main():
     parser.add_argument("--before", default="",
                         help="build folder of an earlier run (holding power/ and ted/) to compare with")
     parser.add_argument("--before-run", default="", help="run number that the earlier build belongs to")
+    parser.add_argument("--before-layout", default="ted",
+                        help="layout folder of the earlier build: ted, or freeze for release 1.2's ECO layout, "
+                             "whose power check lies in freeze/power")
     args = parser.parse_args()
 
     try:
@@ -489,13 +509,15 @@ def main():
                 raise Failure("--before needs --before-run")
             # The earlier build's stamps name its files relative to its own
             # project folder, as build/ted/final.odb.
-            before_database = os.path.join(args.before, "ted", "final.odb")
+            layout = args.before_layout
+            before_database = os.path.join(args.before, layout, "final.odb")
             if not os.path.isfile(before_database):
                 raise Failure(f"{before_database} missing")
-            before_loads, before_verdicts, _ = read_power_check(os.path.join(args.before, "power"),
-                                                                before_database, "build/ted/final.odb")
-            before_targets = read_targets(os.path.join(args.before, "ted", "targets.rpt"), before_database,
-                                          "build/ted/final.odb")
+            before_power = os.path.join(args.before, "power" if layout == "ted" else os.path.join(layout, "power"))
+            before_loads, before_verdicts, _ = read_power_check(before_power, before_database,
+                                                                f"build/{layout}/final.odb")
+            before_targets = read_targets(os.path.join(args.before, layout, "targets.rpt"), before_database,
+                                          f"build/{layout}/final.odb")
             before = dict(loads=before_loads, verdicts=before_verdicts, targets=before_targets)
         write_report(args, window, loads, verdicts, parasitics, targets, gating, before)
     except Failure as failure:
