@@ -27,7 +27,7 @@ by an ECO. Their bench runs are those of the patched bench, and the release
 1.2 ECO run is the sign-off run of the ECO layout. Since release 2.0 the
 patched bench is the bench of the tree.
 
-Cases G1 to G7 concern release 2.0, the full-layer layout with the loop
+Cases G1 to G8 concern release 2.0, the full-layer layout with the loop
 freeze in the RTL, spare cells and metal-programmable version bits. The plan
 of the release was reviewed before work began (G1 to G3), and the rows after
 them are findings of the work itself. Run 35 is the first layout of release
@@ -284,3 +284,11 @@ them are findings of the work itself. Run 35 is the first layout of release
    ps.","minor","The stage finds all arrivals again before it reads its
    figures.","The ECO stage on run 34's routed database reports 5.5 ps, equal
    to a fresh session, and writes run 34's database byte for byte"
+   "G8","The view check's fault case wrote its session logs into the folder
+   of the clean run. After ``make signoff`` the logs under
+   ``build/ted/check_views`` therefore showed 2,871 failures of the planted
+   faults, while the clean check had passed 12,408 of 12,408 items.","minor","A
+   fault run keeps its session logs in a folder of its own
+   (``check_views_fault``).","The fault case on run 35's build failed with
+   every named fault and left the clean run's logs alone, and the clean
+   check then passed"

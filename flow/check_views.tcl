@@ -815,16 +815,19 @@ foreach mode $modes {
     lappend sessions ${mode}_$corner
   }
 }
-file mkdir $build/check_views
+# A fault run keeps its session logs apart, so that they never stand in
+# for those of the clean run
+set session_dir $build/[expr {[info exists ::env(CHECK_FAULT)] ? "check_views_fault" : "check_views"}]
+file mkdir $session_dir
 foreach session $sessions {
   set ::env(CHECK_SESSION) $session
-  set log $build/check_views/$session.log
+  set log $session_dir/$session.log
   file delete $log
   set pipes($session) [open "|$openroad [info script] >& $log" w]
 }
 unset ::env(CHECK_SESSION)
 foreach session $sessions {
-  set log $build/check_views/$session.log
+  set log $session_dir/$session.log
   set code [catch {close $pipes($session)} message]
   set ended 0
   if {[file exists $log]} {

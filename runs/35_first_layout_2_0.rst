@@ -71,8 +71,8 @@ a group against 20.0 um, and its fault case failed with every named fault.
    check_spares: 11 passed, 0 failed, 54 groups, 756 cells
 
 Each open version tie lies beside its partner near the APB read logic
-(section 16.2), 0.2 um to 0.8 um apart (Manhattan, cell origins) on the final
-database.
+(section 16.2), 0.16 um to 1.13 um apart (Manhattan, between cell origins)
+on the final database.
 
 4 Clock means
 =============
