@@ -21,6 +21,7 @@ run,commit,stage,lanes,synth_cells,placed_cells,utilization_pct,wns_ps,tns_ps,ho
 27_nested_gates,5e86b89,final,4,51602,70719,,4.7,0.0,8.7,0,0,10433.7,20.2,pad pass takes gates with gates below them from the root down; balanced spread 63.4 ps at SS (target met); sign-off FAIL on rebuilt only (views of run 26 committed); view check fails apb_prdata[7] model 4.15 ps early (fixed at 6a3c894 by folding the port wire capacitance); wns and hold from sign-off at SS and FF; drc is the router marker count
 29_release_1_0_1,6820042,final,4,51602,70719,61.6,4.7,0.0,8.7,0,0,10433.7,20.2,release 1.0.1: make signoff from a clean clone of 6820042 (target fault entry plants its fault); every stage database equal to run 27; sign-off PASS with 30 checks and rebuilt 9 of 9; make signoff 13 passed 0 failed; --release PASS with 31 checks (faults 6 of 6); wns and hold from sign-off at SS and FF; drc is the router marker count
 31_release_1_1,54c3c69,final,4,51602,64549,60.7,10.4,0.0,8.2,0,0,10193.2,23.8,release 1.1: make signoff from a clean clone of 54c3c69 (placer repair virtual; hold margins sized from run 27); every stage database equal to trial ABC of run 30; sign-off PASS with 30 checks and rebuilt 9 of 9; make signoff 13 passed 0 failed; wns and hold from sign-off at SS and FF; drc is the router marker count
-33_loop_freeze_eco,bbd9987,final,4,51395,64578,60.7,10.4,0.0,8.1,0,0,10196.9,23.8,loop freeze ECO on run 31's routed database in the working tree of bbd9987: 27 cells and 2 hold buffers added; no start cell moved; 92 nets rerouted; ECO sign-off PASS with 31 checks (--record; rebuilt 9 of 9 on views/freeze); project checks on the ECO layout pass; --release PASS with 32 checks (faults 5 of 5, record 29 of 29); not a release run; wns and hold from sign-off at SS and FF; drc is the router marker count
-34_release_1_2,e4b1df7,final,4,51395,64578,60.7,10.4,0.0,8.1,0,0,10196.9,23.8,release 1.2 (loop freeze ECO): make signoff from a clean clone of e4b1df7 on a new machine; release 1.1 rebuilt with run 31's views and netlists byte for byte; ECO views equal run 33's; ted sign-off PASS with 30 checks and ted_freeze PASS with 31 (frozen 7 of 7; rebuilt 9 of 9 on views/freeze); make signoff 25 passed 0 failed; --release on ted_freeze PASS with 32 checks (faults 5 of 5, record 29 of 29); wns and hold from the ECO sign-off at SS and FF; drc is the router marker count
-35_first_layout_2_0,5f801c2,final,4,51484,65661,61.2,9.1,0.0,7.6,0,0,10335.0,24.6,first layout of release 2.0 (merged loop freeze; version ties; release 1.2 footprint; 54 spare groups of 14 cells; no root trim inserted): make signoff 14 passed 2 failed (targets fault case stopped on a spare cell, fixed at 36f8426; sign-off FAIL on rebuilt and record only, views committed at 47a0e18); clk mean +7.6 ps against release 1.2 at SS; wns and hold from sign-off at SS and FF; drc is the router marker count
+33_loop_freeze_eco,bbd9987,final,4,51395,64578,60.7,10.4,0.0,8.1,0,0,10196.9,23.8,"loop freeze ECO on run 31's routed database in the working tree of bbd9987: 27 cells and 2 hold buffers added; no start cell moved; 92 nets rerouted; ECO sign-off PASS with 31 checks (--record; rebuilt 9 of 9 on views/freeze); project checks on the ECO layout pass; --release PASS with 32 checks (faults 5 of 5, record 29 of 29); not a release run; wns and hold from sign-off at SS and FF; drc is the router marker count"
+34_release_1_2,e4b1df7,final,4,51395,64578,60.7,10.4,0.0,8.1,0,0,10196.9,23.8,"release 1.2 (loop freeze ECO): make signoff from a clean clone of e4b1df7 on a new machine; release 1.1 rebuilt with run 31's views and netlists byte for byte; ECO views equal run 33's; ted sign-off PASS with 30 checks and ted_freeze PASS with 31 (frozen 7 of 7; rebuilt 9 of 9 on views/freeze); make signoff 25 passed 0 failed; --release on ted_freeze PASS with 32 checks (faults 5 of 5, record 29 of 29); wns and hold from the ECO sign-off at SS and FF; drc is the router marker count"
+35_first_layout_2_0,5f801c2,final,4,51484,65661,61.2,9.1,0.0,7.6,0,0,10335.0,24.6,"first layout of release 2.0 (merged loop freeze; version ties; release 1.2 footprint; 54 spare groups of 14 cells; no root trim inserted): make signoff 14 passed 2 failed (targets fault case stopped on a spare cell, fixed at 36f8426; sign-off FAIL on rebuilt and record only, views committed at 47a0e18); clk mean +7.6 ps against release 1.2 at SS; wns and hold from sign-off at SS and FF; drc is the router marker count"
+36_release_2_0,d6739fe,final,4,51484,65661,61.2,9.1,0.0,7.6,0,0,10335.0,24.6,release 2.0: make signoff RECORD=--record from a clean clone of d6739fe; every stage database equal to run 35 byte for byte; sign-off PASS with 31 checks (frozen 4 of 4 against release 1.2 footprint; rebuilt 10 of 10 with the spare map); make signoff 16 passed 0 failed; --release PASS with 32 checks (faults 7 of 7; record 29 of 29); 756 spare cells in 54 groups; register means within 7.6 ps of release 1.2; wns and hold from sign-off at SS and FF; drc is the router marker count

@@ -12,20 +12,20 @@ ted,bench_tracking_end_ns,6122.9
 ted,bench_tracking_start_ns,341.4
 ted,bench_workload_end_ns,1801.8
 ted,bench_workload_start_ns,296.2
-ted,cell_area_um2,10193.2
+ted,cell_area_um2,10335
 ted,core_area_um2,27170.9
 ted,die_area_um2,27898.1
-ted,excepted_endpoints,1708
+ted,excepted_endpoints,1716
 ted,exceptions,12
-ted,hold_slack_ns,0.008244
+ted,hold_slack_ns,0.007627
 ted,latency_fixed_cycles,26
 ted,max_delays_ns,10.941
 ted,period_ns,0.941
-ted,power_mw,50.9134
-ted,setup_slack_ns,0.010352
-ted,synth_cells,51602
-ted,timed_endpoints,40834
-ted,wire_length_um,520291
+ted,power_mw,50.9456
+ted,setup_slack_ns,0.009113
+ted,synth_cells,51484
+ted,timed_endpoints,40850
+ted,wire_length_um,523746
 ted_freeze,bench_cycles_per_spectrum,16
 ted_freeze,bench_framing_latency_s0,41
 ted_freeze,bench_framing_latency_s13,42
