@@ -949,6 +949,10 @@ lengths of both releases.
    **Total**   **9,592**             **9,596**
    ==========  ====================  ===========  ==============================
 
+Release 2.0 stitches its chains afresh. Chain 3 has 1,183 flops, the other
+core chains 1,182 and chain 8 139 (run 36), and the 108 spare flops are on
+no chain (section 16.1).
+
 10 Floorplan
 ============
 
@@ -1251,6 +1255,14 @@ A minimum input delay on ``sp_*`` that the sender guarantees, a floorplan
 that puts each capture bit's two SRAMs on one side, or an RTL that
 registers the selects closer to their loads would remove more. Each
 changes the interface, the floorplan or the RTL, and none is planned.
+
+Release 2.0 plans about 65,000 to 65,500 placed cells, the 756 spare cells
+of section 16.1 among them. Its layout (run 36) has 65,661: 64,905
+functional cells, 327 more than release 1.2's 64,578, and the spares. Its
+placement of the merged netlist started 10 ps worse than release 1.1's, so
+the clock stage added 379 more setup repair cells and 334 more hold buffers,
+while global routing needed 162 fewer repair cells. The run record of run 36
+gives the cells by origin against release 1.2.
 
 12.3 Threshold voltages
 -----------------------
