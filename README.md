@@ -255,12 +255,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean clone with an empty HOME ran it in 16 min 14 s at commit 957e6b4
-(`ci: 8 passed, 0 failed`). Its `mutants` check caught 28 of 30 and 18 of
-20 tool mutants on the merged RTL, as in release 1.2. The ECO copy's steps
-of release 1.2 are gone with the ECO. Placement takes longer there since
-commit 460f677, because the repair after placement does the buffering that
-the placer kept before.
+A clean clone with an empty HOME ran it in 12 min 52 s at commit 4237466
+(`ci: 8 passed, 0 failed`), and in 16 min 55 s at commit 5592b66. Its
+`mutants` check caught 28 of 30 and 18 of 20 tool mutants on the merged
+RTL, as in release 1.2. Placement takes longer there since commit 460f677,
+because the repair after placement does the buffering that the placer kept
+before.
 
 Other targets:
 
