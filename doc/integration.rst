@@ -232,9 +232,9 @@ brings the block up in mode ``func`` as follows.
    any order.
 3. Software reads STATUS until the read completes without ``apb_pslverr``,
    which shows that the core is out of reset (Amblygonite-TED interface,
-   section 4.2). CORE_RESET then reads 1 if ``rst_n`` rose after
-   ``presetn``, and is cleared as the Amblygonite-TED interface, section
-   5.4, gives.
+   section 4.2). CORE_RESET then reads 1 if ``rst_n`` rose more than 5
+   ``pclk`` cycles after ``presetn``, and either value otherwise. It is
+   cleared as the Amblygonite-TED interface, section 5.4, gives.
 4. Software writes WINDOW, GAIN and CTRL with the enable bit set, and then
    COMMIT. Bursts are accepted from the first ``sp_first`` after the core has
    taken the commit (Amblygonite-TED interface, section 5.3).

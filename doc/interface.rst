@@ -91,7 +91,7 @@ order of the bursts. ``tp_phase`` carries the new word in that cycle and holds
 it until the next ``tp_valid``. The word is the top 24 bits of the loop
 filter's 32-bit word, a two's complement fraction of one sample with a least
 significant bit of 2^-24 sample (Amblygonite-TED specification, section 2.8).
-Both outputs are 0 during and after a core reset until the first word.
+Both outputs are 0 after a core reset (section 6) until the first word.
 A frozen burst (section 5.5) gives its ``tp_valid`` at the same latency as
 any other, and its word repeats the previous one.
 
@@ -136,7 +136,8 @@ response has ``apb_prdata`` 0 and changes nothing.
      - COMMIT_PENDING is 1
      - The APB side sees the core in reset, or the shadow set is illegal
    * - Read of STATUS
-     - Its snapshot is not yet acknowledged
+     - Its snapshot is not yet acknowledged (at most 5 ``pclk`` cycles, or
+       12 after a reset of either domain)
      - The APB side sees the core in reset, also while waiting
    * - Read of SPECTRA, EVENTS, PHASE
      - Never
@@ -159,10 +160,10 @@ no sign of its mistake. From release 2.1 such a write ends with
 ``apb_pslverr``. Writes to STATUS (W1C) and COMMIT are not affected.
 
 The APB side sees a core reset through a two-flop synchronizer. It sees the
-core in reset from about two ``pclk`` cycles after the core's internal reset
-starts until about two ``pclk`` cycles after it ends, and the internal reset
-ends a few core cycles after ``rst_n`` rises. Software finds the core out of
-reset by reading STATUS until the read completes without an error.
+core in reset from the second ``pclk`` edge after the core's internal reset
+starts until the second ``pclk`` edge after it ends (section 6). Either edge
+is the third when the synchronizer resolves late. Software finds the core out
+of reset by reading STATUS until the read completes without an error.
 
 5 Registers
 ===========
@@ -224,7 +225,8 @@ The fields of each register are given in the next table.
 
 CTRL, WINDOW and GAIN read back the shadow set, not the active configuration.
 The active enable and freeze bits are read in STATUS. The counters behind
-SPECTRA, EVENTS and RING_MAX count from the last core reset.
+SPECTRA, EVENTS and RING_MAX count from the last core reset. RING_MAX is
+defined in the Amblygonite-TED specification, section 5.5.
 
 ID reads 0x7ED00304 at four lanes in release 2.1. Release 2.1 differs from
 release 2.0 only in the error response to a write of a read-only register
@@ -242,13 +244,19 @@ cells.
 
 A write to COMMIT copies the shadow set to the active configuration. It
 completes at once and leaves COMMIT_PENDING at 1 until the core has taken the
-commit and the handshake has returned to idle, a few ``pclk`` cycles. The core
-takes the commit whether or not spectra arrive, and the new configuration
-applies from the next burst whose beat 0 follows it. Spectra already accepted
-keep the configuration that they took. FREEZE is committed with the rest of
-the set, so a freeze or its release also applies from the next burst whose
-beat 0 follows the commit. A commit written while the core is running is
-taken within a few core cycles of the request.
+commit and the handshake has returned to idle. The core takes the commit
+whether or not spectra arrive, and the new configuration applies from the next
+burst whose beat 0 follows it. Spectra already accepted keep the configuration
+that they took. FREEZE is committed with the rest of the set, so a freeze or
+its release also applies from the next burst whose beat 0 follows the commit.
+
+The core takes the commit at the third ``clk`` edge after the ``pclk`` edge at
+which the COMMIT write completes, or the fourth when its synchronizer resolves
+late, and COMMIT_PENDING reads 0 within 7 ``pclk`` cycles of that edge. A
+COMMIT write that completes at the first ``pclk`` edge after the APB domain
+leaves reset, or after the APB side sees the core leave reset, is taken one
+``pclk`` cycle later, and COMMIT_PENDING still reads 0 within the 7 cycles.
+Section 8 gives the outcome of a reset between the write and the take.
 
 5.4 Snapshot
 ------------
@@ -258,14 +266,19 @@ freeze bits, RING_MAX, the delivered-word count, both event counts and the
 last ``tp_phase`` in one core cycle, and the read completes with that
 snapshot. SPECTRA, EVENTS and PHASE then read the same snapshot until the next
 STATUS read. The fields of one snapshot are therefore coherent. PHASE is the
-word of the SPECTRA-th delivery. CORE_RESET and COMMIT_PENDING in STATUS are
+word of the SPECTRA-th delivery. ZERO_DET counts a zero determinant when its
+word is delivered, so one snapshot's ZERO_DET covers exactly the words in its
+SPECTRA. DROPPED counts a drop at the ``clk`` edge after the one that samples
+the beat that ends the burst. CORE_RESET and COMMIT_PENDING in STATUS are
 live values of the ``pclk`` domain, not part of the snapshot. A core reset
 leaves the snapshot unchanged, and an APB reset clears it.
 
 CORE_RESET is set in each ``pclk`` cycle in which the APB side, out of reset,
 sees the core in reset. A write of 1 to bit 1 clears it, unless it is set again
-in the same cycle. After a power-up in which ``rst_n`` rises after ``presetn``,
-CORE_RESET therefore reads 1.
+in the same cycle. After a power-up in which ``rst_n`` rises more than 5
+``pclk`` cycles after ``presetn``, CORE_RESET reads 1. With the releases closer
+together it can read 0 or 1, because the APB domain's own reset can outlast
+its view of the core reset.
 
 5.5 Loop freeze
 ---------------
@@ -301,16 +314,22 @@ and the internal reset lasts at least 4 cycles of that domain's clock. What a
 reset of one domain alone does is given in the Amblygonite-TED specification,
 section 6.3.
 
-No port accepts a transfer while the logic behind it is in reset. During a core
-reset the spectrum bus is ignored and ``tp_valid`` is low from the fourth
+No port accepts a transfer while the logic behind it is in reset. During a
+core reset the spectrum bus is ignored and ``tp_valid`` is low from the fourth
 ``clk`` edge after ``rst_n`` falls, when the synchronized reset reaches the
-flops. In the three edges before it a word in flight may still be delivered,
-and at power-up ``tp_valid`` is undefined there. After it bursts are
-accepted only after a commit sets the enable bit. A core reset ends a freeze,
-and an APB reset alone does not (section 8). During an APB reset
-``apb_pready`` is low, and a transfer begun in the first cycle after
-``presetn`` rises waits until the internal reset ends and then completes
-normally.
+flops, and ``tp_phase`` is 0 from the fifth edge at the latest. In the three
+edges before the fourth a word in flight may still be delivered, and at
+power-up ``tp_valid`` is undefined there. The internal core reset ends at the
+sixth ``clk`` edge after ``rst_n`` rises. Bursts are then accepted only after
+a commit sets the enable bit. A core reset ends a freeze, and an APB reset
+alone does not (section 8).
+
+No transfer completes from the fourth ``pclk`` edge after ``presetn`` falls
+until the internal reset ends at the sixth ``pclk`` edge after ``presetn``
+rises, and ``apb_pready`` is low in that time. A transfer begun while
+``presetn`` is low, or in the first cycle after it rises, waits until then and
+completes normally. Each edge count of this section is one higher when the
+port synchronizer resolves late.
 
 In mode ``shift`` (``scan_mode`` high) the port resets drive the flops
 directly, without synchronizer or stretch.
@@ -396,8 +415,10 @@ two requests can meet on one address or resource.
      - A STATUS read waiting when the APB side sees the core reset completes
        with ``apb_pslverr`` and read data 0.
    * - APB access against an APB reset
-     - A transfer in progress when the APB domain enters reset is abandoned
-       without effect. No transfer completes during the reset.
+     - A transfer in progress when the APB domain enters reset changes
+       nothing unless the master still holds it when the reset ends, and it
+       then completes normally. No transfer completes during the reset
+       (section 6).
    * - APB access against a core reset
      - Reads of STATUS, SPECTRA, EVENTS and PHASE and COMMIT writes end with
        ``apb_pslverr``. From release 2.1, writes of ID, SPECTRA, EVENTS and

@@ -456,11 +456,14 @@ spectra, and cut and restarted bursts.
 ------------------
 
 The ring has eight slots, which absorb an acquisition burst of eight
-back-to-back spectra. A slot is free once its last window read is done. With
-``LANES`` of 4 or more the lanes keep up with back-to-back spectra, so
-occupancy stays low, and a burst can never find its slot in use. An assertion
-in the RTL holds this in all simulations, in place of an overrun path. The
-high-water mark of the occupancy is reported in STATUS (RING_MAX).
+back-to-back spectra. A slot is held from the write of its beat 0 until its
+last window cycle, or until its burst is dropped. With ``LANES`` of 4 or more
+the lanes keep up with back-to-back spectra, so occupancy stays low, and a
+burst can never find its slot in use. An assertion in the RTL holds this in
+all simulations, in place of an overrun path.
+
+RING_MAX in STATUS is the largest number of slots held at once. With
+back-to-back 64-pair windows it reads 3 at four lanes and 2 at six.
 
 5.6 SRAM timing view
 --------------------
@@ -488,7 +491,8 @@ table gives their periods in each sign-off mode.
    APB     ``pclk``  10 ns                10 ns      300 ps       8 ps
    ======  ========  ===================  =========  ===========  ===========
 
-The core clock is 136 GS/s over 128 samples per cycle. Timing is signed off
+These are the only periods at which the block is specified. The core clock
+is 136 GS/s over 128 samples per cycle. Timing is signed off
 at SS, 0.63 V and 100 C with 5% OCV, and hold is also met at FF. The core
 tree has a free-running part (``clk``) and a root-gated part (``clk_core``),
 described in section 8.
